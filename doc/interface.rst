@@ -1,0 +1,252 @@
+======================
+Kodiak-ECA interface
+======================
+
+Kodiak-ECA takes one beam's samples on an AXI4-Stream at its west edge, returns the cancelled residual on an
+AXI4-Stream at its east edge, and is configured over APB at its north edge. The core and both streams run on
+``clk``. The APB slave and its registers run on ``pclk``, which is asynchronous to ``clk``. The arithmetic,
+the batch timing and the reset lengths are in the Kodiak-ECA specification.
+
+Ports
+=====
+
+Budgets are for the ``func`` mode and count from the mean clock arrival at the registers. For an input the
+budget is the latest arrival after the clock edge, and for an output it is the time that the receiver takes
+before the next edge. All minimums are 0. In the ``shift`` mode each port gets half of the 10 ns period.
+Inputs are driven by a BUFx4_ASAP7_75t_R, and outputs drive 10 fF.
+
+==================  ===  ===========  =====  ============  ==================================
+Port                Dir  Width        Clock  Edge          Budget
+==================  ===  ===========  =====  ============  ==================================
+``clk``             in   1                   north centre  709 ps period
+``rst_n``           in   1                   north centre  asynchronous, active low
+``s_axis_tdata``    in   64           clk    west          320 ps
+``s_axis_tvalid``   in   1            clk    west          320 ps
+``s_axis_tready``   out  1            clk    west          320 ps
+``m_axis_tdata``    out  32           clk    east          285 ps
+``m_axis_tvalid``   out  1            clk    east          285 ps
+``m_axis_tlast``    out  1            clk    east          285 ps
+``m_axis_tready``   in   1            clk    east          285 ps
+``pclk``            in   1                   north         10 ns period
+``presetn``         in   1                   north         asynchronous, active low
+``paddr``           in   12           pclk   north         5 ns
+``psel``            in   1            pclk   north         5 ns
+``penable``         in   1            pclk   north         5 ns
+``pwrite``          in   1            pclk   north         5 ns
+``pwdata``          in   32           pclk   north         5 ns
+``prdata``          out  32           pclk   north         5 ns
+``pready``          out  1            pclk   north         5 ns
+``pslverr``         out  1            pclk   north         5 ns
+``scan_en``         in   1            clk    north         half the period, every mode
+``scan_in``         in   SCAN_CHAINS  chain  north         half the period, every mode
+``scan_out``        out  SCAN_CHAINS  chain  north         half the period, every mode
+==================  ===  ===========  =====  ============  ==================================
+
+``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers, within 709 ps. ``scan_en``
+must be 0 in functional operation. Each scan chain holds flops of one clock only, and its ports are timed
+against that clock. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, because the chains are
+stitched during layout.
+
+Input stream
+============
+
+Each beat carries one sample, four 16-bit two's-complement values.
+
+===========  ======================
+Bits         Value
+===========  ======================
+15:0         Reference I
+31:16        Reference Q
+47:32        Surveillance I
+63:48        Surveillance Q
+===========  ======================
+
+A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The
+stream has no ``tlast``. The first beat accepted after a core reset is sample 0 of batch 0, and every 512
+accepted beats form a batch.
+
+``s_axis_tready`` is 0 while the core is in reset, until the core holds a configuration, and while the 4-entry
+input FIFO is full. The FIFO fills because the lanes take one sample every C cycles, because the lanes are
+busy with a read-out, because the next batch's sample-buffer bank is still being applied, or because both
+matrix banks hold unsolved batches.
+
+Output stream
+=============
+
+Each beat carries the residual e(n) of one input sample, in input order, one output beat for each input beat.
+
+===========  ======================
+Bits         Value
+===========  ======================
+15:0         Residual I
+31:16        Residual Q
+===========  ======================
+
+``m_axis_tlast`` is 1 on the 512th beat of each batch. ``m_axis_tdata`` and ``m_axis_tlast`` are meaningful
+only while ``m_axis_tvalid`` is 1. Once ``m_axis_tvalid`` is 1 it stays 1, with data and ``m_axis_tlast``
+unchanged, until the beat is taken or a core reset starts. The apply lane produces at most one beat every 9
+cycles. A batch's first beat can appear only after its weights are held, which is its solve latency after its
+last input sample, and after the previous batch's last beat has been produced.
+
+With ``CANCEL`` at 0 for a batch, its output equals its surveillance input.
+
+APB slave
+=========
+
+The slave has no wait states. Outside reset ``pready`` is 1, and an access takes two pclk cycles (setup and
+access phase). A write takes effect at the pclk edge that ends its access phase. During a read access phase
+``prdata`` holds the register's value, and outside one it is 0. ``paddr`` is a byte address and ``paddr[1:0]``
+is ignored.
+
+An access to an offset that the map does not list gets ``pslverr`` = 1 in its access phase, reads 0 and has no
+effect. ``pslverr`` is 0 outside the access phase of such an access. A write to a read-only register is
+ignored without an error.
+
+Register map
+------------
+
+==========  ================  ======  ============  ============================================
+Offset      Name              Access  Reset         Contents
+==========  ================  ======  ============  ============================================
+0x000       ``ID``            RO      0x4B454341    "KECA"
+0x004       ``CONTROL``       RW      0x00000001    Bit 0 ``CANCEL``
+0x008       ``DIAG_LOAD``     RW      0x3F800000    FP32 diagonal load (1.0)
+0x00C       ``STATUS``        W1C/RO  0x00000000    Sticky flags and ``FAIL_COLUMN``
+0x010       ``LANES``         RO      LANES         The lane count
+0x014       ``SOLVE_CYCLES``  RO      0x00000000    Bits 15:0, solve latency of the latest batch
+0x018       ``BATCH_COUNT``   RO      0x00000000    Bits 15:0, batches solved since APB reset
+==========  ================  ======  ============  ============================================
+
+Bits that the map does not name read 0 and ignore writes. ``BATCH_COUNT`` wraps at 65,536, and
+``SOLVE_CYCLES`` saturates at 65,535.
+
+``CANCEL`` at 1 subtracts the weighted basis. At 0 the batch's weights are zero and no weight flag is raised,
+but a pivot failure is still reported. ``DIAG_LOAD`` is added to the real part of each Gram diagonal entry
+under the solve unit's FP32 rules, so a subnormal value acts as zero.
+
+===========  ==================  ======  ===================================================
+Bits         Field               Access  Set by
+===========  ==================  ======  ===================================================
+0            ``PIVOT_FAIL``      W1C     A batch whose pivot was not a positive normal number
+1            ``NONFINITE``       W1C     A batch with an infinite or NaN weight
+2            ``WEIGHT_SAT``      W1C     A batch with a saturated weight part
+12:8         ``FAIL_COLUMN``     RO      Column (0 to 17) of the latest pivot failure
+===========  ==================  ======  ===================================================
+
+The three flags of ``STATUS`` are sticky. Writing 1 to a flag clears it, and writing 0 leaves it.
+``FAIL_COLUMN`` changes only with a new pivot failure.
+
+Configuration and status timing
+===============================
+
+A value written to ``CONTROL`` or ``DIAG_LOAD`` reaches the core's PENDING register at most 4 pclk plus 3 clk
+cycles after the pclk edge that ends the write. A batch uses the PENDING value in the cycle in which its first
+sample is accepted. A write that ends at least that bound before that cycle is used by the batch. A write that
+ends after it is not. For a write in between, the batch or the next one may be the first to use it.
+
+A batch's status event updates the sticky flags, ``FAIL_COLUMN``, ``SOLVE_CYCLES`` and ``BATCH_COUNT``
+together, at most 4 pclk plus 3 clk cycles after the batch's solve latency ends. The batch's first output beat
+cannot appear before its solve latency ends, so the registers hold the batch's status at most that bound after
+its first output beat appears.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - An APB write while a configuration transfer is under way
+     - The register takes the value at once, and a read returns it. The transfer in flight carries the
+       earlier snapshot unchanged, and the new value follows in a second transfer within the bound above.
+   * - Two writes before one batch boundary, to one register or to both
+     - The batch uses the latest value that reached PENDING before its first sample, as the bound above
+       decides. ``CANCEL`` and ``DIAG_LOAD`` are always adopted as a pair that stood together in the
+       registers.
+   * - A configuration write in mid-batch
+     - The running batch keeps the configuration it adopted at its first sample through its solve and its
+       apply. The new value applies from the next batch.
+   * - A write of one to a flag in the pclk cycle in which an event sets the same flag
+     - The event wins and the flag stays 1. ``FAIL_COLUMN`` takes the event's column.
+   * - A write of one to a flag in any other cycle around an event
+     - A clear in an earlier cycle takes effect, and the event then sets the flag again. A clear in a later
+       cycle clears the flag. Flags that the event does not set are cleared as written.
+   * - A read of ``STATUS``, ``SOLVE_CYCLES`` or ``BATCH_COUNT`` in the cycle in which an event arrives
+     - The order is free. The read returns the value before or after the event, and the next read returns
+       the value after it.
+   * - A second status event while the first still waits (not possible at the specified rates)
+     - The flags are ORed, ``FAIL_COLUMN`` and ``SOLVE_CYCLES`` take the newer values, and ``BATCH_COUNT``
+       counts one.
+   * - ``s_axis_tready`` low while a beat is offered
+     - The source holds the beat. No sample is lost, and the outputs are the same as without the stall.
+   * - ``s_axis_tvalid`` and ``m_axis_tready`` both toggling at random
+     - The outputs are the same as with no stall. Only their timing changes.
+   * - ``m_axis_tready`` low for any time
+     - Only the apply stalls. The solve of the next batch goes on and its weights wait in the pending set,
+       so the solve latency is unchanged. The input stops at the first sample of the batch after next until
+       the stalled batch's apply ends. No sample is lost or repeated.
+
+Resets
+======
+
+During a core reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0. During an APB reset ``pready`` is 0, and an
+APB access waits in its access phase until the reset ends. Until the internal reset asserts (Kodiak-ECA
+specification, Resets) the ports keep working. A beat accepted in those cycles is discarded by the reset, and
+an output beat taken in them is valid.
+
+Reset in each phase
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Phase
+     - Core reset alone
+     - APB reset alone
+   * - Accumulation
+     - The partial batch and the FIFO contents are lost. The next accepted beat is sample 0 of batch 0.
+     - The core goes on. The running batch keeps its configuration.
+   * - Read-out or solve
+     - The batch is lost, with no status event and no output.
+     - The core goes on. An event that arrives after the reset is recorded on the default values.
+   * - Apply
+     - The rest of the batch is not emitted, and no ``m_axis_tlast`` ends it. Output beats not yet taken
+       are lost.
+     - The core goes on, and the output is unchanged.
+   * - Configuration transfer in flight
+     - No torn value is adopted. After the reset the core asks again and receives the values in the
+       registers.
+     - No torn value is adopted. PENDING may first take the value from before the reset, then the defaults
+       follow within the bound above.
+   * - Status transfer in flight
+     - The event is recorded once or not at all.
+     - The event is recorded once, after the reset, or not at all.
+
+An APB reset returns the registers to their defaults and clears the flags, ``FAIL_COLUMN``, ``SOLVE_CYCLES``
+and ``BATCH_COUNT``. The defaults reach PENDING like a write and apply from the next batch that starts after
+them. A core reset leaves the registers as they are. Both resets together act as each alone, and the core
+takes its first sample once both have ended and the defaults have reached PENDING.
+
+First access after a reset
+--------------------------
+
+After a core reset, ``s_axis_tready`` stays 0 until the core holds a configuration, which takes at most 10
+pclk plus 70 clk cycles after the internal reset ends when the register block is out of reset. The core waits
+63 clk cycles of that time before it asks for the configuration, to let any message that the reset cut off
+settle. A beat offered in the first cycle after the reset waits and is accepted as sample 0 when
+``s_axis_tready`` rises. The first output beat comes from batch 0. APB accesses are not affected by a core
+reset, and a write during one completes at once.
+
+After an APB reset, ``pready`` rises when the internal reset ends, and the first access completes in its
+access phase with no wait state. It reads the defaults, or the first status event that has arrived since.
+
+What a core reset loses
+-----------------------
+
+A core reset loses the beats in the input FIFO, the sums of the partial batch, any batch in read-out, solve or
+apply with its status event where that had not been sent, the output beats not yet taken, both weight sets,
+the delay-line history and the PENDING configuration. It keeps the APB registers, the sticky flags and the
+counts. The outputs after the reset are those of a fresh design fed from its first sample on.

@@ -1,0 +1,624 @@
+==========================
+Kodiak-ECA specification
+==========================
+
+Design
+======
+
+Kodiak-ECA cancels the direct-path signal and the clutter in one surveillance beam of a bistatic sensing
+receiver. The receiver carries four instances, one a beam. Each instance takes the beam's reference and
+surveillance samples at 15.36 MS/s, cuts them into batches of 512 samples, and for each batch it
+
+1. builds an 18-column basis from the reference (six delays, each at Doppler bins -1, 0 and +1),
+2. sums the exact Gram matrix of the basis and its cross-correlation with the surveillance signal,
+3. solves the normal equations for 18 complex weights by an FP32 Cholesky factorization, and
+4. subtracts the weighted basis from the same batch's surveillance samples and emits the residual.
+
+The block is hardened flat on ASAP7 at 1.41 GHz (709 ps). The requirements that bind it are in the Kodiak-ECA
+requirements, and where this specification and the requirements differ, the requirements hold. Ports, the
+stream formats, the register map and the outcome wherever requests meet are in the Kodiak-ECA interface.
+
+The rounding and the order of each operation are fixed below to make the output bit exact. The reference model
+in ``model/`` follows these rules, and the testbench compares the design with it.
+
+Sizes set after the first synthesis
+-----------------------------------
+
+The lane count ``LANES`` is the sizing parameter (accepted range 3 to 8). It is set once, after the first
+synthesis, to the value whose cell count comes nearest 82,000. The scan chain count ``SCAN_CHAINS``, the final
+cell count and the die size follow from that synthesis, and the figures below that depend on them are given
+for six lanes. If you change LANES, the batch timing below scales with C.
+
+Until the first synthesis, LANES is 6, SCAN_CHAINS is 64, the cell count is about 82,000 (an estimate) and the
+die is about 205 by 137 um.
+
+Data flow and units
+===================
+
+Samples enter on the west edge and the residual leaves on the east edge. Each unit below is one module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``stream_input``
+     - Accepts beats into a 4-entry skid FIFO, counts the sample index 0 to 511, writes the sample buffer
+   * - Basis generator
+     - ``basis_generator``
+     - Phasor ROM, two rotators, three delay lines of six taps, and the broadcast register that holds the
+       18 basis values and the surveillance value of a sample
+   * - Accumulation lanes
+     - ``accumulation_lane``
+     - ``LANES`` copies. Each has a pipelined copy of the broadcast, an operand select, four 16 by 16
+       multipliers, two 48-bit adders and two 64x64 two-port accumulator SRAMs (real and imaginary parts)
+   * - Lane schedule
+     - ``lane_schedule``
+     - Constant table from slot and lane to accumulation index
+   * - Solve unit
+     - ``solve_unit``
+     - Loader (int48 to FP32, diagonal load), FP32 complex multiply-add, reciprocal square root, row
+       accumulator file, two 256x64 matrix SRAMs that alternate by batch
+   * - Apply lane
+     - ``apply_lane``
+     - Two weight sets (in use and pending), its own phasor ROM, rotators and delay lines, two complex
+       multiply-accumulates of 20 by 16 bits, rounding and saturation, output FIFO
+   * - Sample buffer
+     - ``sample_buffer``
+     - Two 256x128 SRAMs, one batch each, two samples a word
+   * - Register block
+     - ``apb_registers``
+     - APB slave, registers, the configuration and status crossings
+   * - Wrappers
+     - ``sram_64x64_2p``, ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     - Hold the kit macros and cells that the functional RTL needs
+
+A batch passes through the units in this order. The input stage writes each sample into the sample buffer and
+passes it to the basis generator. The generator loads the broadcast register once a sample, and the lanes
+spend ``C`` cycles on the sample while the register holds. After the batch's last sample, the lanes are read
+out into the solve unit, which factors the matrix and sends 18 weights to the apply lane. The apply lane then
+reads the batch back from the sample buffer, forms the same basis again and emits the residual.
+
+Arithmetic
+==========
+
+The column index is c = 3d + (k + 1), for delay d = 0 to 5 and Doppler bin k = -1, 0, +1. The sample index n
+runs from 0 to 511 within a batch.
+
+Doppler rotation
+----------------
+
+The phasor of bin k at index n is ::
+
+    P_k(n) = round(32767 cos(2 pi k n / 512)) + j round(32767 sin(2 pi k n / 512))
+
+with rounding half away from zero. The values sit in a quarter-wave ROM of 16-bit entries. Because this
+rounding is symmetric about zero, mirroring the index and the sign gives all P_k(n) without error, and
+``P_-1(n)`` is the conjugate of ``P_1(n)``.
+
+For bins -1 and +1 the rotated reference r_k(n) is the exact complex product ref(n) P_k(n), after which each
+part x becomes (x + 2^14) >> 15 (an arithmetic shift, which rounds ties up) and is saturated to [-32768,
+32767]. Bin 0 is the reference itself, r_0(n) = ref(n), with no multiplier, because rounding by 32767 would
+lose one LSB above half scale.
+
+Basis column c is x_c(n) = r_k(n - d). Each bin is rotated once a sample, and a delay line passes the result
+to the six delays. The delay lines run on across batch boundaries and are zero after a core reset. The first
+five samples of a batch therefore use the previous batch's rotated values. The apply lane has a separate ROM,
+rotators and delay lines. Because they are fed from the sample buffer in batch order, they hold the same
+values that the lanes used.
+
+Sums
+----
+
+The lanes sum 189 complex entries a batch, each in exact 48-bit two's complement.
+
+================================  ==========================  =====================
+Entry                             Accumulation index a        Sum over the batch
+================================  ==========================  =====================
+Gram (p, q), 0 <= q <= p <= 17    p(p + 1)/2 + q, 0 to 170    conj(x_p(n)) x_q(n)
+Cross c, 0 to 17                  171 + c, 171 to 188         conj(x_c(n)) s(n)
+================================  ==========================  =====================
+
+With x = a + bi and y = c + di, conj(x) y = (ac + bd) + (ad - bc)i. Each product is exact (33 bits). A batch
+needs at most 42 bits, and a sum cannot overflow. The solve then gives the least-squares weights of X^H X w =
+X^H s.
+
+Lane l carries index a = t LANES + l in slot t (t = 0 to C - 1) and keeps it in word t of its two SRAMs, real
+part in one and imaginary part in the other (bits 47:0). Indices of 189 and above are idle slots. The first
+sample of a batch writes its product without reading the old sum.
+
+Loader
+------
+
+The read-out sends the 189 sums to the solve unit in index order, a = 0 to 188 (lane a mod LANES, word a div
+LANES). Each part of each sum is converted to FP32 with round to nearest even. The real part of each diagonal
+entry (p = q) then takes one FP32 addition of the batch's ``DIAG_LOAD``. The imaginary part of a diagonal
+entry is kept as converted and is not used.
+
+FP32 rules
+----------
+
+The FP32 operations of the solve unit follow these rules.
+
+* Results are rounded to nearest even.
+* A subnormal input is read as zero with its sign.
+* A result is rounded to 24 significant bits with an unbounded exponent. If its rounded magnitude is below
+  2^-126 it is flushed to zero with the sign of the exact result.
+* A result too large for FP32 becomes infinity of its sign.
+* A NaN result is 0x7FC00000. Otherwise infinities and NaN follow IEEE 754. For example, inf - inf,
+  0 times inf and the square root of a negative number give NaN.
+* An exact zero sum is +0 (x - x = +0), and (-0) + (-0) = -0.
+
+Cholesky factorization
+----------------------
+
+The columns j = 0 to 17 are factored in order. Entry (i, j), i >= j, starts from A(i, j) and subtracts the
+terms t_k = L(i, k) conj(L(j, k)) for k = 0, 1, ..., j - 1, in that order. With L(i, k) = a + bi and L(j, k) =
+c + di, each term is formed first as ::
+
+    t.re = round(round(ac) + round(bd)),    t.im = round(round(bc) - round(ad))
+
+and the running value then takes one rounded subtraction a part, v.re = round(v.re - t.re) and v.im =
+round(v.im - t.im).
+
+The pivot d_j is v.re of the diagonal entry. If d_j passes the pivot check below, the reciprocal square root
+is taken as two correctly rounded operations, s_j = sqrt(d_j) and then r_j = 1 / s_j. The off-diagonal entries
+are L(i, j) = (round(v.re r_j), round(v.im r_j)) for i > j. The matrix bank keeps r_j in place of L(j, j).
+
+Substitution
+------------
+
+Forward substitution solves L y = c for the cross vector c. ::
+
+    y_i = (c_i - sum of L(i, k) y_k for k = 0 to i - 1, ascending) times r_i
+
+With L(i, k) = a + bi and y_k = c + di, the term is (round(round(ac) - round(bd)), round(round(ad) +
+round(bc))), and each subtraction from the running value is rounded.
+
+Back substitution solves L^H w = y. ::
+
+    w_i = (y_i - sum of conj(L(k, i)) w_k for k = 17 down to i + 1) times r_i
+
+With L(k, i) = a + bi and w_k = c + di, the term is (round(round(ac) + round(bd)), round(round(ad) -
+round(bc))). In both directions the final scaling is two rounded products by the real r_i.
+
+Pivot and non-finite checks
+---------------------------
+
+A pivot passes only if it is a positive normal number. Zero of either sign, a negative value, infinity and NaN
+fail it. At the first failing column j the factorization stops, all 18 weights of the batch are zero, and the
+batch reports ``pivot_fail`` with column j.
+
+If all pivots pass but any part of any w_i is infinite or NaN, all 18 weights are zero and the batch reports
+``nonfinite``. Only w is checked. An intermediate y that overflows shows up in w.
+
+Weight conversion
+-----------------
+
+Each part of each w_i is rounded to nearest even to signed 20-bit fixed point with 16 fraction bits and
+saturated to [-2^19, 2^19 - 1], which is about -8 to +8. A saturation in any part reports ``weight_sat``.
+
+When the batch's ``CANCEL`` bit is 0, the solve still runs and still reports a pivot failure, but the weights
+are zero and neither ``nonfinite`` nor ``weight_sat`` is reported. The output then equals the surveillance
+input.
+
+Apply
+-----
+
+The residual of sample n is ::
+
+    e(n) = s(n) 2^16 - sum over c of w_c x_c(n)
+
+computed exactly, with the complex product (a + bi)(c + di) = (ac - bd) + (ad + bc)i. Because the sum is
+exact, its order is free. Each part is then (e + 2^15) >> 16, which rounds half up at the integer position,
+and is saturated to [-32768, 32767].
+
+Batch timing
+============
+
+The lanes share the 189 accumulations of a sample, and a sample takes C = ceil(189 / LANES) cycles. The basis
+register is loaded once a sample and holds for all C slots. The broadcast to the lanes therefore changes once
+in C cycles.
+
+=====================  ======  ======  ======  ======  ======  ======
+LANES                       3       4       5       6       7       8
+=====================  ======  ======  ======  ======  ======  ======
+C (cycles a sample)        63      48      38      32      27      24
+Batch period, 512 C    32,256  24,576  19,456  16,384  13,824  12,288
+=====================  ======  ======  ======  ======  ======  ======
+
+At six lanes a sample takes 32 cycles, or 44 MS/s, against the line rate of 15.36 MS/s (one sample every 91.8
+cycles). The input FIFO hides the read-out at the line rate.
+
+Phases of a batch
+-----------------
+
+==============  ==========================================
+Phase           Cycles at six lanes
+==============  ==========================================
+Accumulation    32 a sample, 16,384 a batch
+Read-out        at most 200 a batch
+Solve           about 5,500 (estimate), bound 12,000
+Apply           9 a sample, 4,608 a batch
+==============  ==========================================
+
+In the lanes the SRAM read data is registered before the 48-bit add, and the sum is registered before the
+write. No cycle holds both a macro access and the add. The read-modify-write of one entry spans about 6
+cycles, well under the C cycles between two visits. The read-out starts when the batch's last sample has left
+the lanes and the solve unit has a free matrix bank, and the lanes take no sample meanwhile. The apply lane
+runs two complex multiply-accumulates a cycle over the 18 columns, and output backpressure stalls only the
+apply.
+
+The sustained rate at the full input rate is C cycles a sample plus at most 200 cycles a batch, which is 32.4
+cycles a sample at six lanes.
+
+Solve schedule
+--------------
+
+The loop that limits the solve is the rounded subtraction of a term from the running value, one FP32 addition
+of about 4 cycles with operand forwarding. A term's products and sum take about 8 more cycles, outside that
+loop. Because the rows of one column are independent, the solve unit issues the terms round robin over the
+rows of a column (for k, for i = j to 17), and one term enters the pipeline a cycle. A column with fewer rows
+than the loop latency (the last three) waits on an interlock. A row accumulator file holds the running values
+of the current column.
+
+The substitutions go column by column. When y_k is known, each row i > k subtracts its term k. The rows thus
+interleave while each keeps its term order. Back substitution does the same with k descending.
+
+The single-port matrix bank gives one access a cycle. Each round k of a Cholesky column needs one extra read
+of L(j, k) besides the reads of L(i, k), and each L(i, j) and r_j is written back.
+
+=======================================================  ===========================
+Step                                                     Cycles (estimate)
+=======================================================  ===========================
+Drain of the input FIFO and lanes after the last sample  up to about 140
+Read-out, 189 beats                                      at most 200
+Cholesky, 969 terms and 18 reciprocal square roots       about 3,400
+Forward and back substitution, 306 terms                 about 1,700
+Weight conversion and delivery                           about 50
+Solve latency                                            about 5,500, bound 12,000
+=======================================================  ===========================
+
+With one term a cycle, the 969 Cholesky terms take about 1,070 issue cycles, because the last three columns
+wait on the loop. The rest of the Cholesky figure is the reciprocal square root, the pipeline drain and the
+write-back of each column. The testbench measures the real figure. It is kept well under 7,000 so that at
+eight lanes the solve latency and the apply (about 10,100 cycles) also fit within the 12,288-cycle batch
+period.
+
+Solve latency
+-------------
+
+The solve latency of a batch runs from the cycle in which its 512th sample is accepted at ``s_axis`` to the
+cycle after the solve unit's ``weights_done``, which is the first cycle in which the apply lane holds all 18
+weights. It is counted in clk cycles, saturates at 65,535 and is reported in ``SOLVE_CYCLES``. It must be at
+most 12,000 cycles, to hold the receiver's latency budget (Kodiak-ECA requirements, Targets).
+
+Double buffers and interlocks
+-----------------------------
+
+Read-out, solve and apply of a batch overlap the accumulation of the next. Four interlocks keep them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Resource
+     - Taken
+     - Freed
+     - Who waits
+   * - Lanes
+     - First sample of a batch leaves the FIFO
+     - End of the batch's read-out
+     - The next batch's first sample
+   * - Sample-buffer bank b mod 2
+     - First sample of batch b leaves the FIFO
+     - End of the apply of batch b
+     - The first sample of batch b + 2, then the FIFO and ``s_axis_tready``
+   * - Matrix bank
+     - ``load_start`` of a batch
+     - ``weights_done`` of that batch
+     - Read-out, when both banks hold unsolved batches (``load_ready`` is 0)
+   * - Pending weight set
+     - ``weights_done`` of batch b
+     - End of the apply of batch b - 1 (the set becomes the one in use)
+     - Nobody. The sample-buffer interlock guarantees that it is free when weights arrive.
+
+Because the pending weight set is separate, output backpressure never delays a solve. A long stall of
+``m_axis_tready`` holds the apply of batch b and with it bank b mod 2. The input then stops at the first
+sample of batch b + 2, and no sample is lost. Read-out, solve and apply must end within one batch period, or
+the input stalls. They need about 10,100 cycles of the 16,384 at six lanes.
+
+Configuration in force
+----------------------
+
+A batch uses the configuration (``CANCEL`` and ``DIAG_LOAD``) that the core adopts in the cycle in which the
+batch's first sample is accepted at ``s_axis``. The core adopts whatever its PENDING register holds then, and
+the batch keeps that configuration through its solve and apply. A write in mid-batch therefore applies from
+the next batch on.
+
+Measured figures
+----------------
+
+The testbench prints two figures in its workload run, where the input is always valid and the output always
+ready. ``sample_cycles`` is the number of clk cycles per accepted sample from the first sample of batch 2
+(batches count from 0 after a reset) to the last sample of the final batch. ``solve_cycles`` is the largest
+solve latency in the run. The sample goal is revised if ``LANES`` leaves 6.
+
+==================  ==========================  ===============
+Figure              Sign-off goal               Limit
+==================  ==========================  ===============
+``sample_cycles``   ``bench_sample_cycles``     at most 32.5
+``solve_cycles``    ``bench_max_solve_cycles``  at most 12,000
+==================  ==========================  ===============
+
+Clocks and modes
+================
+
+==========  ============  =============  ======================================
+Clock       Period, func  Period, shift  Domain
+==========  ============  =============  ======================================
+``clk``     709 ps        10 ns          Everything except the register block
+``pclk``    10 ns         10 ns          APB slave and registers
+==========  ============  =============  ======================================
+
+The two clocks are asynchronous. Clock uncertainty is 21 ps for setup and 8 ps for hold, and cells and nets
+are derated by 5% early and late. The SRAM macros have a typical view only. They are derated by 10%, and any
+timing or power figure that rests on them is an estimate.
+
+==========  =========================  ======================================
+Mode        Constraints                Case analysis
+==========  =========================  ======================================
+``func``    ``constraints/func.sdc``   ``scan_en`` = 0
+``shift``   ``constraints/shift.sdc``  ``scan_en`` = 1, both clocks at 10 ns
+==========  =========================  ======================================
+
+The flow repairs timing with ``constraints/flow.sdc``, which leaves ``scan_en`` free. With ``scan_en`` held at
+1, the test enable of each clock gate is 1, the timer passes no edge through it, and the shift paths of gated
+registers would get no hold repair. The sign-off modes then hold ``scan_en`` by case analysis.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the register block. Both are active low and asynchronous at the
+pins. Each is synchronized in its domain by ``reset_synchronizer`` (two flops), which stretches the
+active-high internal reset by two more cycles after the pin rises. All flops reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset. Each clock must therefore run while its reset is asserted. The
+clock gates are enabled while their domain's reset is asserted, which lets gated registers see edges and reset
+too.
+
+===========  ================  ==============  ===========================
+Pin          Minimum low time  Internal reset  Domain
+===========  ================  ==============  ===========================
+``rst_n``    16 clk cycles     ``core_reset``  Core, everything but APB
+``presetn``  4 pclk cycles     ``apb_reset``   Register block
+===========  ================  ==============  ===========================
+
+Each internal reset asserts at the 3rd or 4th rising edge of its clock after the pin falls, and ends at the
+5th or 6th rising edge after the pin rises. The minimum lengths cover the synchronizer, the one-cycle latency
+of the clock gates and the handshake flops of the crossings, with margin. You can assert the two resets in any
+order and overlap them. At power-up, assert both for at least these lengths with both clocks running.
+
+A core reset alone returns the whole datapath to idle. The sample index returns to 0 and the FIFOs empty, the
+delay lines and both weight sets become zero, and a partial batch's sums are discarded. A batch in read-out or
+solve is dropped without a status event, and the rest of a batch in apply is not emitted. The register block
+is untouched. On leaving reset, the core asks the register block for the configuration and takes no sample
+until it holds one.
+
+An APB reset alone returns the registers to their defaults and clears the sticky flags. The core keeps
+running. The defaults then cross to the core like any write and apply from the next batch that starts after
+they arrive.
+
+The Kodiak-ECA interface gives the port behaviour during and after each reset, in each phase of a batch.
+
+Clock-domain crossings
+======================
+
+Configuration and status cross between ``pclk`` and ``clk`` by four-phase request and acknowledge handshakes.
+The request and acknowledge bits pass two-flop ``synchronizer`` instances, and the data bundle stays unchanged
+while its request is up.
+
+Configuration
+-------------
+
+An APB write takes effect in the registers at once. A write to ``CONTROL`` or ``DIAG_LOAD``, and the end of an
+APB reset, mark the configuration dirty. When the handshake is idle and the configuration is dirty, the pclk
+side loads the snapshot register ``{CANCEL, DIAG_LOAD}``, clears dirty and raises the request. The clk side
+copies the snapshot into its PENDING register at once and acknowledges. A write that arrives while a transfer
+is under way marks dirty again and is sent as soon as the handshake is idle. The core adopts PENDING at a
+batch's first sample.
+
+The snapshot register is never reset and is loaded only while the handshake is idle. A reset on either side
+therefore cannot change it while the other side captures it, and no torn value can be adopted. After a core
+reset PENDING is empty, and the core raises a request level that the pclk side synchronizes and treats as
+dirty.
+
+Status
+------
+
+When the weights of a batch are done, the core forms a status event of ``pivot_fail``, ``fail_column``,
+``nonfinite``, ``weight_sat`` and the solve latency. It is loaded into a message register, which is never
+reset and is loaded only while its handshake is idle, and is sent by the same scheme. If a second event
+arrived while one still waited, the flags would be ORed and the column and cycles taken from the newer one.
+That cannot happen at the specified rates, because solves end thousands of clk cycles apart and a transfer
+takes a few hundred at most.
+
+On the pclk side an event sets the sticky flags it carries, sets ``FAIL_COLUMN`` when it carries a pivot
+failure, writes ``SOLVE_CYCLES`` and increments ``BATCH_COUNT``. The sticky flags live only in the register
+block. A write of one clears a flag at once, but an event that arrives in the same pclk cycle wins, and the
+flag stays set.
+
+Timing of the crossings
+-----------------------
+
+Each crossing path (the snapshot and message registers, and each request or acknowledge bit into its first
+synchronizer stage) is bounded by ``set_max_delay -ignore_clock_latency`` of 709 ps with ``set_false_path
+-hold``. The clocks are not declared as asynchronous groups, which would remove the bound. ``rst_n`` and
+``presetn`` are bounded the same way into the first stage of their synchronizers.
+
+Scan and clock gating
+=====================
+
+The design is full scan. Each flop is swapped for its scan twin after the floorplan, and the chains are
+stitched by location after the first global placement. A chain holds at most 500 flops, all of one clock, and
+needs no lockup latch. ``scan_in`` and ``scan_out`` are ports of the RTL (``scan_out`` is tied to 0 there).
+Chains shift at 100 MHz in ``shift`` mode.
+
+A register group that shares an enable (8 bits or more) is clocked through ``clock_gate``, one ICG cell whose
+test enable is ``scan_en`` and whose enable is the group enable ORed with the domain's reset. The SRAM
+wrappers gate each macro clock pin while that port is not accessed. The snapshot and message registers are
+gated by their load enable alone, since they have no reset.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, wider than tall, with signals on M1 to M7 and the chip's grid on M8 and M9. The
+input stream's pins are on the west edge and the output stream's on the east edge. APB, scan, ``clk`` and
+``rst_n`` are on the north edge.
+
+Size
+----
+
+====================================================  ============
+Item                                                  Area (um2)
+====================================================  ============
+Synthesized cells, about 82,000 cells (estimate)      about 11,000
+12 accumulator SRAMs, 8.36 by 28 um                   2,809
+2 matrix SRAMs, 16.72 by 42 um                        1,404
+2 sample-buffer SRAMs, 16.72 by 84 um                 2,809
+Cells and macros                                      about 18,020
+Core at 66% starting utilization                      about 27,300
+====================================================  ============
+
+A 3:2 rectangle of 27,300 um2 is about 202 by 135 um, which with the core margin gives a die of about 205 by
+137 um. Hold buffers at the macro inputs (about five an input for about 1,360 driven inputs, which makes about
+6,800 buffers and 450 um2) and the clock tree come on top of the starting utilization and raise the density to
+about 68%. They must be counted in the density of the lane channels.
+
+Regions
+-------
+
+The pins of each macro are on its west edge (M4), and each macro faces the logic that uses it. The macros
+obstruct M1 to M4 only, and signals cross them on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place
+     - Contents
+   * - Lane band
+     - South, y from 0 to about 45 um, whole width
+     - The accumulator SRAMs as six lane pairs at a 32 um pitch (about 190 um). The real-part SRAM is
+       mirrored to turn both pin edges toward a channel of about 15 um, which holds that lane's read registers
+       and adders. The rest of the lane sits above its pair.
+   * - Basis generator
+     - Centre, above the lane band
+     - Broadcast register, placed centrally to feed both halves of the lane band
+   * - Input stage
+     - West of the basis generator
+     - Skid FIFO and sample index, beside the west pins
+   * - Solve unit
+     - North centre
+     - The two matrix SRAMs near the north edge, the loader facing the lanes
+   * - Sample buffer
+     - East, above the lane band
+     - The two SRAMs side by side, one mirrored. Both pin edges face one channel that holds their read
+       and write registers
+   * - Apply lane
+     - West of the sample buffer
+     - At least 2,000 um2. It reaches the east output pins over the macros.
+   * - Register block
+     - North west
+     - Beside the APB pins
+
+The lane band and the sample buffer stack to about 45 + 84 = 129 um of the 137 um height. The macros are
+placed by ``flow/floorplan.py``, which reads the die and macro sizes by query and reports overlaps, pin facing
+and density.
+
+Clock tree
+==========
+
+The clock tree of ``clk`` is built over its registers, and ``pclk`` has a small tree over the register block.
+The SRAM clock pins (behind their wrapper clock gates) are taken off the tree while it is built and are then
+hung on the register tree near their macros. Each SRAM is then clocked with the registers that drive it, which
+keeps hold repair at the macro inputs small. The clock wires are given M5's RC for the tree, and the
+constraints are read again after the tree, with clocks propagated. The registers at the stream ports sit near
+the mean clock arrival, from which the port budgets count.
+
+Each macro input needs 50 ps of hold at every corner plus the 8 ps of uncertainty. Hold is repaired at the
+fast corner with buffers in the lane channels. The macro clock-to-output is 218 ps (240 ps derated, from the
+typical view) and its setup is 50 ps. Macro outputs are therefore registered before any logic, and macro
+inputs are driven from flops.
+
+Power
+=====
+
+Grid
+----
+
+The grid has M1 rails, straps on M5 to M7, and M8 and M9 straps on the chip grid's pitch. The supply pins are
+the M9 straps, where the chip's grid lands, and the static IR drop is judged from them. It must be at most 3%
+of each rail (21 mV at the typical corner's 0.7 V). The drop above the M9 straps belongs to the chip, and the
+integration notes state it. Macro supply pins (M4) are joined by macro grids. Because the platform gives M8
+and M9 no resistance, the grid script sets their RC, and vias between M6 and M7 use a cut pitch.
+
+Budget by region
+----------------
+
+Sign-off counts each macro's Liberty clock energy of 1.345 pJ a clock edge and adds the requirements' macro
+estimates on top (1.5 mW for a 64x64, 3 mW for a 256x64 and 5 mW for a 256x128 macro). At 1.41 GHz a clock pin
+that toggles in each cycle costs 3.8 mW. An accumulator SRAM, clocked on both ports in nearly every cycle at
+the full input rate, draws 7.6 mW. The wrappers gate each macro clock while it is idle. The matrix banks then
+draw clock energy at most during the solve (about a third of a batch period at six lanes), and the sample
+buffers for 512 accesses a batch. Ungated, those four macros would draw about 14 mW more.
+
+The logic figures are a budget at the workload's full input rate, to be compared with the sign-off power
+figure of the first routed database. All figures are estimates, because they rest on typical-only SRAM models.
+
+================================  ===========  ==============  =====  =====  ========
+Region                            Macro clock  Macro estimate  Logic  Total  Density
+                                  (mW)         (mW)            (mW)   (mW)   (W/mm2)
+================================  ===========  ==============  =====  =====  ========
+Lane band, 205 by 45 um           91           18              30     139    15
+Solve unit                        1.3          6               12     19
+Sample buffer and apply lane      0.1          10              8      18
+Basis generator and input stage                                6      6
+Register block                                                 1      1
+Whole block, 205 by 137 um        92           34              57     183    6.5
+================================  ===========  ==============  =====  =====  ========
+
+The lane band holds about three quarters of the power in a third of the area, and the grid is densest there.
+
+Vt rules and leakage recovery
+=============================
+
+Synthesis and repair may use RVT, LVT and SLVT cells. SLVT must stay at most 28% of cells at every stage
+(synthesis, placement, clock tree, routing and the final database), and ``scripts/vt_mix.py`` counts the mix
+at each.
+
+After the first clean sign-off, leakage recovery is an ECO on that database. It swaps cells to RVT where slack
+allows, with the same footprints and no change to placement or routing, until RVT is at least 35% of cells.
+Setup at SS and hold at FF stay met, and the ECO is signed off separately at the same limits. TT leakage is
+reported before and after as an estimate. The figures cover the cells alone, because the SRAM Liberty files
+give the macros no leakage.
+
+Sign-off names
+==============
+
+===================  ================================================================
+Item                 Name
+===================  ================================================================
+Level                ``kodiak_eca`` (flat, one level)
+Configuration        ``signoff/kodiak_eca.toml``
+Recovery ECO         ``signoff/kodiak_eca_leakage.toml``
+Locked limits        ``signoff/kodiak_eca.limits.toml``, included by both
+Modes                ``func``, ``shift``
+Clocks               ``clk``, ``pclk``
+Testbench figures    ``sample_cycles``, ``solve_cycles``
+Goals                ``bench_sample_cycles``, ``bench_max_solve_cycles``
+===================  ================================================================
