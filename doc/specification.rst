@@ -146,8 +146,8 @@ The FP32 operations of the solve unit follow these rules.
 
 * Results are rounded to nearest even.
 * A subnormal input is read as zero with its sign.
-* A result is rounded to 24 significant bits with an unbounded exponent. If its rounded magnitude is below
-  2^-126 it is flushed to zero with the sign of the exact result.
+* A result is rounded as IEEE 754 rounds it, subnormal steps included. If the rounded result is subnormal
+  (below 2^-126) it is flushed to zero with the sign of the exact result.
 * A result too large for FP32 becomes infinity of its sign.
 * A NaN result is 0x7FC00000. Otherwise infinities and NaN follow IEEE 754. For example, inf - inf,
   0 times inf and the square root of a negative number give NaN.

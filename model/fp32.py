@@ -39,11 +39,11 @@ def _infinity(sign):
 def _round(sign, mantissa, exponent, sticky=False):
     """Round sign * (mantissa + f) * 2^exponent to FP32, where 0 < f < 1 exactly when sticky is set.
 
-    Rounding to nearest even keeps 24 significant bits at any exponent, and a result whose rounded magnitude
-    is below 2^-126 is then flushed to zero with the sign of the exact result. A caller that sets sticky must
-    pass at least 26 significant bits, so that f sits below the round bit.
+    Rounding to nearest even is on the IEEE grid, subnormal steps of 2^-149 included, and a rounded result
+    below 2^-126 (a subnormal) is then flushed to zero with the sign of the exact result. A caller that sets
+    sticky must pass at least 26 significant bits, so that f sits below the round bit.
     """
-    shift = mantissa.bit_length() - 24
+    shift = max(mantissa.bit_length() - 24, -149 - exponent)
     if shift > 0:
         remainder = mantissa & ((1 << shift) - 1)
         half = 1 << (shift - 1)
@@ -59,6 +59,8 @@ def _round(sign, mantissa, exponent, sticky=False):
         exponent += shift
 
     # flush or saturate the rounded result
+    if mantissa.bit_length() < 24:
+        return _zero(sign)
     field = exponent + 150
     if field >= 0xFF:
         return _infinity(sign)

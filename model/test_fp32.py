@@ -60,7 +60,7 @@ def test_flush():
     expect('2^-63 * 2^-63 stays normal', fp32.multiply(0x20000000, 0x20000000), MIN_NORMAL)
     expect('2^-64 * 2^-63 flushed', fp32.multiply(0x1F800000, 0x20000000), 0)
     expect('-2^-64 * 2^-63 flushed to -0', fp32.multiply(0x9F800000, 0x20000000), 0x80000000)
-    expect('(1 - 2^-24) * 2^-126 flushed', fp32.multiply(0x3F7FFFFF, MIN_NORMAL), 0)
+    expect('(1 - 2^-24) * 2^-126 ties to 2^-126 on the IEEE grid and is kept', fp32.multiply(0x3F7FFFFF, MIN_NORMAL), MIN_NORMAL)
     expect('(1 - 2^-23) * 2^-126 (1 + 2^-23) rounds up to 2^-126',
            fp32.multiply(0x3F7FFFFE, 0x00800001), MIN_NORMAL)
     expect('2^-125 - (2^-126 + 2^-149) flushed', fp32.subtract(0x01000000, 0x00800001), 0)
