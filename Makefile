@@ -1,0 +1,43 @@
+# Kodiak-ECA build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/kodiak_eca.toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+
+.PHONY: all ci model-check cases-check bench mutants early floorplan-check signoff clean
+
+all: place picture
+
+# Reference model
+model-check:
+	$(PYTHON) model/test_fp32.py
+	$(PYTHON) model/check_least_squares.py
+	$(PYTHON) scripts/phasor_table.py --check rtl/phasor_rom.sv
+
+# Test vectors are committed; this confirms they are what the generator writes
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) tests/cases/generate_cases.py --out build/cases
+	diff -r -q tests/cases build/cases --exclude=generate_cases.py --exclude=__pycache__
+
+# Testbench, coverage and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk
+	$(PYTHON) scripts/vt_mix.py $(PLACE_DEF)
+
+# Continuous integration
+ci: model-check bench place early floorplan-check
+
+clean:
+	rm -rf build/*
