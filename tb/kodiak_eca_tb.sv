@@ -37,6 +37,8 @@ module kodiak_eca_tb;
   localparam int PACE_RANDOM = 2;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_BURST = 2;
+  localparam int LAST_PAUSE = 160;
 
   // Ports
   logic clk = 1'b0;
@@ -122,6 +124,7 @@ module kodiak_eca_tb;
   bit in_offering = 1'b0;
   bit in_ready_sampled = 1'b0;
   int in_gap = 0;
+  bit pause_last = 1'b0;
   real line_due = 0.0;
   longint first_in_cycle [MAX_BATCHES];
   longint last_in_cycle [MAX_BATCHES];
@@ -133,6 +136,8 @@ module kodiak_eca_tb;
   int out_end = 0;
   int out_ready_mode = READY_ALWAYS;
   int out_ready_percent = 100;
+  bit out_holding = 1'b0;
+  int out_phase_left = 0;
   longint stall_from = -1;
   longint stall_to = -1;
   bit out_valid_sampled = 1'b0;
@@ -177,6 +182,7 @@ module kodiak_eca_tb;
   int event_end = 0;
   int solve_register [MAX_BATCHES];
   int max_solve = 0;
+  int apply_delay = -1;
 
   // Random numbers
   function automatic int unsigned random_next();
@@ -327,6 +333,9 @@ module kodiak_eca_tb;
     in_offering = 1'b0;
     last_progress = cycle;
     if (in_pace == PACE_RANDOM && random_below(100) < 30) in_gap = 1 + random_below(12);
+
+    // Hold back the last sample of the batch, so that the FIFO ahead of it and the solve latency vary
+    if (pause_last && index == BATCH - 2) in_gap = random_below(LAST_PAUSE);
     if (in_pace == PACE_LINE) line_due = line_due + LINE_INTERVAL + (random_below(4001) - 2000) / 100.0;
   endtask
 
@@ -335,7 +344,7 @@ module kodiak_eca_tb;
     if (!in_offering) begin
       offer = rst_n && in_next < in_hold && in_next < in_end;
       if (in_pace == PACE_LINE && real'(cycle) < line_due) offer = 1'b0;
-      if (in_pace == PACE_RANDOM && in_gap > 0) begin
+      if (in_gap > 0) begin
         in_gap--;
         offer = 1'b0;
       end
@@ -352,6 +361,16 @@ module kodiak_eca_tb;
   task automatic drive_output_ready();
     bit ready = 1'b1;
     if (out_ready_mode == READY_RANDOM) ready = random_below(100) < out_ready_percent;
+
+    // Alternate random readiness with stalls long enough to fill the output queue
+    if (out_ready_mode == READY_BURST) begin
+      if (out_phase_left == 0) begin
+        out_holding = !out_holding;
+        out_phase_left = out_holding ? 1 + random_below(60) : 1 + random_below(48);
+      end
+      out_phase_left--;
+      ready = !out_holding && random_below(100) < out_ready_percent;
+    end
     if (cycle >= stall_from && cycle < stall_to) ready = 1'b0;
     m_axis_tready = ready;
   endtask
@@ -766,6 +785,18 @@ module kodiak_eca_tb;
       errors++;
       $error("port solve latency above the bound");
     end
+
+    // From weights held to the first output, an idle apply lane takes the same number of cycles in every batch
+    if (!first_valid_tight[batch]) return;
+    if (apply_delay < 0) begin
+      apply_delay = bound - solve_register[batch];
+      $display("batch %0d first output %0d cycles after its weights", batch, apply_delay);
+    end else if (bound - solve_register[batch] != apply_delay) begin
+      $display("BENCH FAIL: batch %0d first output %0d cycles after its weights, %0d in earlier batches", batch,
+               bound - solve_register[batch], apply_delay);
+      errors++;
+      $error("SOLVE_CYCLES off the port timing");
+    end
   endfunction
 
   // Resets
@@ -849,7 +880,7 @@ module kodiak_eca_tb;
     start_run(20, 5);
     check_all_registers();
     in_pace = PACE_RANDOM;
-    out_ready_mode = READY_RANDOM;
+    out_ready_mode = READY_BURST;
     out_ready_percent = 60;
     tracking = 1'b1;
     begin_segment(0, 1'b0);
@@ -1247,6 +1278,8 @@ module kodiak_eca_tb;
     if (random_state == 0) random_state = 1;
     pclk_jitter = test_name == "line_rate" || test_name == "config_resets" || test_name == "status_resets"
                   || test_name == "backpressure";
+    pause_last = test_name == "full_scale" || test_name == "configuration" || test_name == "core_reset"
+                 || test_name == "apb_reset" || test_name == "config_resets" || test_name == "backpressure";
     $display("test %s, seed %0d, clk period %0.3f ns, pclk jitter %0d", test_name, seed, clk_period, pclk_jitter);
     load_vectors();
     started = 1'b1;

@@ -154,6 +154,23 @@ def full_scale_batch(model, rng):
     return pack(ref_re, ref_im, s_re, s_im)
 
 
+def narrowband_batch(model, rng):
+    """A carrier with little modulation, so that the delayed columns are nearly collinear.
+
+    The Gram matrix is then ill-conditioned, and the FP32 rounding of every product reaches the 20-bit weights.
+    """
+    phase = rng.uniform(0, 2 * math.pi)
+    ref_re = []
+    ref_im = []
+    for n in range(BATCH):
+        angle = phase + 2 * math.pi * 0.01 * n
+        ref_re.append(clip16(round(8000 * math.cos(angle) + rng.gauss(0, 20))))
+        ref_im.append(clip16(round(8000 * math.sin(angle) + rng.gauss(0, 20))))
+    gains = {column(0, 0): (0.62, -0.41), column(2, 0): (0.21, 0.13), column(1, 1): (-0.07, 0.09)}
+    s_re, s_im = surveillance_from(model, ref_re, ref_im, gains, 1.0, rng)
+    return pack(ref_re, ref_im, s_re, s_im)
+
+
 def zero_reference_batch(rng):
     return pack([0] * BATCH, [0] * BATCH,
                 [rng.randint(-9000, 9000) for _ in range(BATCH)], [rng.randint(-9000, 9000) for _ in range(BATCH)])
@@ -234,6 +251,9 @@ def run_full_scale(rng):
     for _ in range(3):
         batches.append(Batch(full_scale_batch(model, rng)))
         finish(model, batches[-1])
+    batches.append(Batch(narrowband_batch(model, rng)))
+    finish(model, batches[-1])
+    assert not status_word(batches[-1].result), 'the narrowband batch raised a status flag'
     return [batches]
 
 
@@ -361,6 +381,11 @@ def run_status_flags(rng):
         result = add(samples, 1, load)
         assert result.pivot_fail
         used_columns.add(result.fail_column)
+
+    # an infinite and a NaN diagonal load, neither of which is a positive normal pivot
+    for load in (fp32.POSITIVE_INFINITY, fp32.NAN):
+        result = add(small_batch(model, rng), 1, load)
+        assert result.pivot_fail and result.fail_column == 0
 
     # identical failures for the clear sweep, then a clean batch
     for _ in range(SWEEP_BATCHES):
