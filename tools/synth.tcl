@@ -1,0 +1,60 @@
+# Synthesis of the core
+
+set output_netlist $::env(SYNTH_NETLIST)
+set output_sdc $::env(SYNTH_SDC_OUT)
+puts "synthesis: $::env(SYNTH_TOP) into $output_netlist"
+
+# Read the slow libraries, standard cells first so that ps and fF are the units
+foreach library $::env(SYNTH_LIBS) {
+    read_liberty $library
+}
+foreach library $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $library
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_thread_count $::env(SYNTH_THREADS)
+
+# Bar cells the layout must not see
+# Scan flops are barred here because layout swaps every flop for its scan twin and stitches the chains.
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Price the leakier twins higher
+# At the stock price a third of the cells came out SLVT, over the 28% that the Vt mix allows, and layout
+# repair needs room to swap more.
+set_layout_estimate -figures {leak_price 0.1}
+
+# Keep registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the RTL
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $assignment
+}
+read_rtl -top $::env(SYNTH_TOP) -unit_per_file -ignore_assertions {*}$parameters {*}$::env(SYNTH_RTL)
+link_design $::env(SYNTH_TOP)
+
+# Read the constraints
+set constraints_file $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff $constraints_file
+
+# Build the netlist
+synthesize -effort $::env(SYNTH_EFFORT)
+report_results
+report_design_area
+report_checks -path_count 5 -group_path_count 5
+report_cell_usage -flat
+
+# Write the netlist and the constraints that go with it
+write_netlist $output_netlist
+set source [open $constraints_file r]
+set text [read $source]
+close $source
+set copy [open $output_sdc w]
+puts -nonewline $copy $text
+close $copy
+puts "synthesis: done"

@@ -1,0 +1,50 @@
+# Tool calls of the flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+LAYOUT_THREADS ?= 8
+
+# Synthesis
+# run_synthesis: $(1) netlist, $(2) constraints copy, $(3) log
+define run_synthesis
+	mkdir -p $(dir $(1))
+	env SYNTH_TOP='$(DESIGN_TOP)' \
+	    SYNTH_RTL='$(RTL_FILES)' \
+	    SYNTH_PARAMETERS='$(RTL_PARAMETERS)' \
+	    SYNTH_SDC='$(FLOW_SDC)' \
+	    SYNTH_LIBS='$(SLOW_CELL_LIBS)' \
+	    SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	    SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	    SYNTH_THREADS='$(SYNTH_THREADS)' \
+	    SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	    SYNTH_NETLIST='$(abspath $(1))' \
+	    SYNTH_SDC_OUT='$(abspath $(2))' \
+	    $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	grep -E 'FLOW-04|PROOF-001|Warning' $(3) | head -20 || true
+endef
+
+# Layout stages
+# The stock flow runs on the layout tool, with the given stages run in order.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(LAYOUT_THREADS)
+
+# run_layout: $(1) stages, $(2) extra variables, $(3) log
+define run_layout
+	$(LAYOUT_MAKE) $(2) $(1) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+endef
+
+# Layout database to DEF, for the open tools and sign-off
+# write_def_of: $(1) database, $(2) DEF
+define write_def_of
+	env ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
+endef
