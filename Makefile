@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/kodiak_eca.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+.DEFAULT_GOAL := all
 
 .PHONY: all ci model-check cases-check bench mutants early floorplan-check signoff clean
 
