@@ -42,3 +42,7 @@ ci: model-check bench place early floorplan-check
 
 clean:
 	rm -rf build/*
+
+# Small copy of the layout picture for the README
+doc/layout.png: $(LAYOUT_PICTURE)
+	convert $(LAYOUT_PICTURE) -resize 600x -colors 64 $@
