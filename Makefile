@@ -8,7 +8,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-check cases-check bench mutants early floorplan-check signoff clean
+.PHONY: all ci model-check cases-check bench mutants early floorplan-check signoff clean unit-registers
 
 all: place picture
 
@@ -38,7 +38,7 @@ floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/vt_mix.py $(PLACE_DEF)
 
 # Continuous integration
-ci: model-check bench place early floorplan-check
+ci: model-check cases-check unit-registers bench place early floorplan-check
 
 clean:
 	rm -rf build/*
@@ -46,3 +46,24 @@ clean:
 # Small copy of the layout picture for the README
 doc/layout.png: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 600x -colors 64 $@
+
+# Register block and crossings, tested alone
+REGISTERS_BENCH_FILES = tb/apb_registers_tb.sv rtl/apb_registers.sv rtl/config_crossing.sv rtl/status_crossing.sv \
+	rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v
+REGISTERS_SEEDS = 1 2 3 4
+
+unit-registers:
+	mkdir -p build/unit
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module apb_registers_tb \
+		-Mdir build/unit/registers $(REGISTERS_BENCH_FILES) > build/unit/registers.log 2>&1
+	@for seed in $(REGISTERS_SEEDS); do \
+		for test in random same apb core both; do \
+			echo "registers: seed $$seed test $$test"; \
+			result=$$(build/unit/registers/Vapb_registers_tb +seed=$$seed +test=$$test +verilator+rand+reset+2 \
+				+verilator+seed+$$seed 2>&1); \
+			if ! echo "$$result" | grep -q '^BENCH PASS' || echo "$$result" | grep -q 'BENCH FAIL'; then \
+				echo "$$result" | grep -E 'ERROR|BENCH' | head -5; echo "registers: FAIL"; exit 1; \
+			fi; \
+		done; \
+	done
+	@echo "registers: all runs passed"
