@@ -402,6 +402,10 @@ Each internal reset asserts at the 3rd or 4th rising edge of its clock after the
 of the clock gates and the handshake flops of the crossings, with margin. You can assert the two resets in any
 order and overlap them. At power-up, assert both for at least these lengths with both clocks running.
 
+The stream ports follow ``core_reset`` at once. The rest of the core takes it through two register stages, a
+root and one copy in each unit, lane pair and lane, so it enters and leaves reset two clk cycles after the
+ports close and open. Every register still sees the full reset length, so the minimum low time is unchanged.
+
 A core reset alone returns the whole datapath to idle. The sample index returns to 0 and the FIFOs empty, the
 delay lines and both weight sets become zero, and a partial batch's sums are discarded. A batch in read-out or
 solve is dropped without a status event, and the rest of a batch in apply is not emitted. The register block
@@ -471,6 +475,10 @@ A register group that shares an enable (8 bits or more) is clocked through ``clo
 test enable is ``scan_en`` and whose enable is the group enable ORed with the domain's reset. The SRAM
 wrappers gate each macro clock pin while that port is not accessed. The snapshot and message registers are
 gated by their load enable alone, since they have no reset.
+
+No gate enable depends on ``s_axis_tvalid`` or ``m_axis_tready``, because a gate checks its enable against
+the early clock at the gate and these ports arrive late. The few registers that load on a stream handshake
+(the output register and the input's pointers and sample index) take a plain enable instead.
 
 Floorplan
 =========

@@ -30,6 +30,16 @@ module kodiak_eca #(
 
     logic                port_reset;
     logic                core_reset;
+    logic                registers_reset;
+    logic                input_reset;
+    logic                batch_reset;
+    logic                basis_reset;
+    logic                read_out_reset;
+    logic                solve_reset;
+    logic                timer_reset;
+    logic                buffer_reset;
+    logic                apply_reset;
+    logic                output_reset;
     logic                apb_reset;
     logic                config_valid;
     logic                config_cancel;
@@ -40,7 +50,7 @@ module kodiak_eca #(
     logic                status_nonfinite;
     logic                status_weight_sat;
     logic [15:0]         status_solve_cycles;
-    logic                batch_last_sample;
+    logic                batch_ended;
     logic                accepted_cancel;
     logic [31:0]         accepted_diag_load;
     logic                head_valid;
@@ -103,11 +113,25 @@ module kodiak_eca #(
         .reset_out  (port_reset)
     );
 
-    // Drive the core's reset tree from a copy of the synchronized reset
+    // Distribute the core reset through registered copies
     // The stream ports are closed by the synchronizer's flop itself, whose path to the pins must fit the
-    // port budgets. The core follows one cycle later, while the ports are already closed.
+    // port budgets. A root copy feeds one copy placed in each unit, lane pair and lane, so no flop drives
+    // the whole die. The units follow the ports two cycles later, while the ports are already closed.
     always_ff @(posedge clk) begin
         core_reset <= port_reset;
+    end
+
+    always_ff @(posedge clk) begin
+        registers_reset <= core_reset;
+        input_reset <= core_reset;
+        batch_reset <= core_reset;
+        basis_reset <= core_reset;
+        read_out_reset <= core_reset;
+        solve_reset <= core_reset;
+        timer_reset <= core_reset;
+        buffer_reset <= core_reset;
+        apply_reset <= core_reset;
+        output_reset <= core_reset;
     end
 
     reset_synchronizer u_apb_reset (
@@ -129,7 +153,7 @@ module kodiak_eca #(
         .pready              (pready),
         .pslverr             (pslverr),
         .clk                 (clk),
-        .core_reset          (core_reset),
+        .core_reset          (registers_reset),
         .scan_en             (scan_en),
         .config_valid        (config_valid),
         .config_cancel       (config_cancel),
@@ -145,7 +169,7 @@ module kodiak_eca #(
     // Input stage
     stream_input u_input (
         .clk                (clk),
-        .core_reset         (core_reset),
+        .core_reset         (input_reset),
         .port_reset         (port_reset),
         .scan_en            (scan_en),
         .s_axis_tdata       (s_axis_tdata),
@@ -154,7 +178,7 @@ module kodiak_eca #(
         .config_valid       (config_valid),
         .config_cancel      (config_cancel),
         .config_diag_load   (config_diag_load),
-        .batch_last_sample  (batch_last_sample),
+        .batch_ended        (batch_ended),
         .accepted_cancel    (accepted_cancel),
         .accepted_diag_load (accepted_diag_load),
         .head_valid         (head_valid),
@@ -164,7 +188,7 @@ module kodiak_eca #(
 
     batch_control #(.LANES(LANES)) u_batch (
         .clk                (clk),
-        .core_reset         (core_reset),
+        .core_reset         (batch_reset),
         .scan_en            (scan_en),
         .head_valid         (head_valid),
         .pop                (pop),
@@ -196,7 +220,7 @@ module kodiak_eca #(
     // Basis and accumulation
     basis_generator u_basis (
         .clk           (clk),
-        .core_reset    (core_reset),
+        .core_reset    (basis_reset),
         .scan_en       (scan_en),
         .sample_valid  (pop),
         .sample_data   (head_data),
@@ -214,9 +238,15 @@ module kodiak_eca #(
     // The two lanes of a pair sit side by side, so one copy reaches both operand multiplexers
     // within a cycle, and the run across the die from the basis generator has a cycle of its own.
     for (genvar pair = 0; pair < (LANES + 1) / 2; pair++) begin : g_pair
+        logic pair_reset;
+
+        always_ff @(posedge clk) begin
+            pair_reset <= core_reset;
+        end
+
         broadcast_copy u_copy (
             .clk          (clk),
-            .core_reset   (core_reset),
+            .core_reset   (pair_reset),
             .scan_en      (scan_en),
             .slot_valid   (slot_valid),
             .slot_start   (slot_start),
@@ -227,9 +257,15 @@ module kodiak_eca #(
     end
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
+        logic lane_reset;
+
+        always_ff @(posedge clk) begin
+            lane_reset <= core_reset;
+        end
+
         accumulation_lane #(.LANES(LANES), .LANE(l)) u_lane (
             .clk            (clk),
-            .core_reset     (core_reset),
+            .core_reset     (lane_reset),
             .scan_en        (scan_en),
             .operands       (pair_operands[l/2]),
             .slot_valid     (slot_valid),
@@ -244,7 +280,7 @@ module kodiak_eca #(
 
     read_out #(.LANES(LANES)) u_read_out (
         .clk           (clk),
-        .core_reset    (core_reset),
+        .core_reset    (read_out_reset),
         .scan_en       (scan_en),
         .readout_valid (readout_valid),
         .readout_lane  (readout_lane),
@@ -258,7 +294,7 @@ module kodiak_eca #(
     // Solve
     solve_unit u_solve (
         .clk                (clk),
-        .core_reset         (core_reset),
+        .core_reset         (solve_reset),
         .scan_en            (scan_en),
         .load_ready         (load_ready),
         .load_start         (load_start),
@@ -280,9 +316,9 @@ module kodiak_eca #(
 
     solve_timer u_solve_timer (
         .clk                 (clk),
-        .core_reset          (core_reset),
+        .core_reset          (timer_reset),
         .scan_en             (scan_en),
-        .batch_last_sample   (batch_last_sample),
+        .batch_ended         (batch_ended),
         .weights_done        (weights_done),
         .done_pivot_fail     (done_pivot_fail),
         .done_fail_column    (done_fail_column),
@@ -299,7 +335,7 @@ module kodiak_eca #(
     // Sample buffer and apply
     sample_buffer u_buffer (
         .clk          (clk),
-        .core_reset   (core_reset),
+        .core_reset   (buffer_reset),
         .scan_en      (scan_en),
         .write_valid  (pop),
         .write_bank   (sample_bank),
@@ -313,7 +349,7 @@ module kodiak_eca #(
 
     apply_lane u_apply (
         .clk                 (clk),
-        .core_reset          (core_reset),
+        .core_reset          (apply_reset),
         .scan_en             (scan_en),
         .weight_valid        (weight_valid),
         .weight_index        (weight_index),
@@ -334,7 +370,7 @@ module kodiak_eca #(
 
     stream_output u_output (
         .clk           (clk),
-        .core_reset    (core_reset),
+        .core_reset    (output_reset),
         .port_reset    (port_reset),
         .scan_en       (scan_en),
         .result_valid  (result_valid),

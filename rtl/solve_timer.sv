@@ -4,7 +4,7 @@ module solve_timer (
     input  logic        clk,
     input  logic        core_reset,
     input  logic        scan_en,
-    input  logic        batch_last_sample,
+    input  logic        batch_ended,
     input  logic        weights_done,
     input  logic        done_pivot_fail,
     input  logic [4:0]  done_fail_column,
@@ -18,23 +18,20 @@ module solve_timer (
     output logic [15:0] status_solve_cycles
 );
 
-    logic        started;
     logic        running;
     logic [15:0] cycles;
     logic        count_clk;
     logic        status_clk;
 
     // Count from the last accepted sample
-    // The pulse is registered first to keep the input port off the counter, so the count is 2 in the
-    // cycle after the register and the event carries the number of cycles from the sample's acceptance
-    // to the cycle after weights_done, saturated at 65535.
+    // batch_ended is registered in the input stage, a cycle after the acceptance of sample 511, so the
+    // count is 2 in the cycle after it and the event carries the number of cycles from the sample's
+    // acceptance to the cycle after weights_done, saturated at 65535.
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            started <= 1'b0;
             running <= 1'b0;
         end else begin
-            started <= batch_last_sample;
-            if (started) begin
+            if (batch_ended) begin
                 running <= 1'b1;
             end else if (weights_done) begin
                 running <= 1'b0;
@@ -44,7 +41,7 @@ module solve_timer (
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (started | (running & (cycles != 16'hffff)) | core_reset),
+        .enable      (batch_ended | (running & (cycles != 16'hffff)) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
@@ -52,7 +49,7 @@ module solve_timer (
     always_ff @(posedge count_clk) begin
         if (core_reset) begin
             cycles <= '0;
-        end else if (started) begin
+        end else if (batch_ended) begin
             cycles <= 16'd2;
         end else begin
             cycles <= cycles + 16'd1;

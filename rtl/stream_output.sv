@@ -28,7 +28,7 @@ module stream_output (
     logic        output_load;
     logic        push;
     logic        pop;
-    logic        output_clk;
+    logic [32:0] next_output;
 
     // Queue results behind the output register
     // A result goes straight to the output register when it is free and nothing waits, so the
@@ -43,12 +43,15 @@ module stream_output (
     assign count_when_free = queued ? count - 3'd1 + 3'(result_valid) : count;
     assign count_when_held = count + 3'(result_valid);
 
+    // Write every result into the free entry at the write pointer
+    // The entry is written whether or not the result bypasses the queue, so m_axis_tready reaches no
+    // clock-gate enable. Only a push counts it.
     for (genvar i = 0; i < 4; i++) begin : g_entry
         logic [32:0] result;
 
         clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      ((push & (write_pointer == 2'(i))) | core_reset),
+            .enable      ((result_valid & (write_pointer == 2'(i))) | core_reset),
             .test_enable (scan_en),
             .gated_clk   (entry_clk[i])
         );
@@ -77,20 +80,15 @@ module stream_output (
     end
 
     // Present the oldest result from a register
-    clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (output_load | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
-    );
+    // The output register loads on the handshake itself, so it takes a plain enable rather than a
+    // clock gate, and the next result is selected ahead of m_axis_tready.
+    assign next_output = queued ? entry[read_pointer] : {result_last, result_data};
 
-    always_ff @(posedge output_clk) begin
+    always_ff @(posedge clk) begin
         if (core_reset) begin
             {m_axis_tlast, m_axis_tdata} <= '0;
-        end else if (queued) begin
-            {m_axis_tlast, m_axis_tdata} <= entry[read_pointer];
-        end else begin
-            {m_axis_tlast, m_axis_tdata} <= {result_last, result_data};
+        end else if (output_load) begin
+            {m_axis_tlast, m_axis_tdata} <= next_output;
         end
     end
 
