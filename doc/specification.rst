@@ -407,10 +407,10 @@ root and one copy in each unit, lane pair and lane, so it enters and leaves rese
 ports close and open. Every register still sees the full reset length, so the minimum low time is unchanged.
 
 A core reset alone returns the whole datapath to idle. The sample index returns to 0 and the FIFOs empty, the
-delay lines and both weight sets become zero, and a partial batch's sums are discarded. A batch in read-out or
-solve is dropped without a status event, and the rest of a batch in apply is not emitted. The register block
-is untouched. On leaving reset, the core asks the register block for the configuration and takes no sample
-until it holds one.
+delay lines become zero, both weight sets are marked empty (every weight is written again before a batch uses
+it), and a partial batch's sums are discarded. A batch in read-out or solve is dropped without a status event,
+and the rest of a batch in apply is not emitted. The register block is untouched. On leaving reset, the core
+asks the register block for the configuration and takes no sample until it holds one.
 
 An APB reset alone returns the registers to their defaults and clears the sticky flags. The core keeps
 running. The defaults then cross to the core like any write and apply from the next batch that starts after
