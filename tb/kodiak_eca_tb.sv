@@ -39,6 +39,9 @@ module kodiak_eca_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURST = 2;
   localparam int LAST_PAUSE = 160;
+  localparam int LATE_WRITE = 384;
+  localparam int LATE_MARGIN = 64;
+  localparam int LATE_RESET = 379;
 
   // Ports
   logic clk = 1'b0;
@@ -929,12 +932,34 @@ module kodiak_eca_tb;
     apb_write(CONTROL_ADDRESS, {31'b0, batch_cancel(4)});
     apb_write(DIAG_LOAD_ADDRESS, batch_load(4));
     in_hold = 5 * BATCH;
+
+    // Write DIAG_LOAD and then CANCEL in the second half of a running batch
+    late_write(4, DIAG_LOAD_ADDRESS, batch_load(5));
+    in_hold = 6 * BATCH;
+    late_write(5, CONTROL_ADDRESS, {31'b0, batch_cancel(6)});
+    in_hold = 7 * BATCH;
     wait_segment_done();
+  endtask
+
+  // Write after sample 384 of a running batch
+  // The write must end in the second half and leave far more than the crossing time before the next batch, so
+  // that a configuration taken at sample 256 shows in the outputs of one of the two batches.
+  task automatic late_write(input int batch, input logic [11:0] address, input logic [31:0] data);
+    int position;
+    wait (in_next >= batch * BATCH + LATE_WRITE);
+    apb_write(address, data);
+    position = in_next - batch * BATCH;
+    $display("register %03h written for batch %0d at sample %0d of batch %0d", address, batch + 1, position, batch);
+    if (position < LATE_WRITE || position > BATCH - LATE_MARGIN) begin
+      fail($sformatf("bench: the late write for batch %0d ended at sample %0d", batch + 1, position));
+    end
   endtask
 
   task automatic run_core_reset();
     logic [31:0] read_data;
     int emitted;
+    int last;
+    int position;
     start_run(20, 5);
     check_all_registers();
 
@@ -989,6 +1014,21 @@ module kodiak_eca_tb;
     fork
       feed_segment(1, 1'b1);
     join_none
+
+    // Reset the core again in the second half of a batch, after a DIAG_LOAD write for the next segment
+    // Sample 379 has every index bit set that the first reset, near sample 134, leaves clear.
+    last = segment_first[1] + segment_size[1] - 1;
+    wait (in_next >= last * BATCH + LATE_RESET - 8 && out_next >= last * BATCH && event_batch >= last);
+    apb_write(DIAG_LOAD_ADDRESS, batch_load(segment_first[2]));
+    wait (in_next >= last * BATCH + LATE_RESET);
+    pause_tracking();
+    position = in_next - last * BATCH;
+    $display("core reset of 16 cycles at sample %0d of batch %0d", position, last);
+    reset_core(16, 2, 1'b1);
+    if (position < BATCH / 2 || position > BATCH - LATE_MARGIN) fail($sformatf("bench: core reset at sample %0d",
+                                                                            position));
+    check_register(DIAG_LOAD_ADDRESS);
+    tracking = 1'b1;
     wait_segment_done();
     if (emitted < 100) fail("too few outputs before the core reset");
   endtask

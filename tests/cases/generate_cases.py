@@ -257,26 +257,41 @@ def run_full_scale(rng):
     return [batches]
 
 
+def visible(model, samples, first, second):
+    """True when a batch's outputs differ between two configurations (cancel, load)."""
+    outputs = [copy.deepcopy(model).run_batch(samples, cancel, load).outputs for cancel, load in (first, second)]
+    return outputs[0] != outputs[1]
+
+
 def run_configuration(rng):
     model = Canceller()
-    configurations = [(1, DEFAULT_LOAD), (1, 0x47000000), (1, 0x45000000), (0, 0x45000000), (1, 0x45000000)]
+    configurations = [(1, DEFAULT_LOAD), (1, 0x47000000), (1, 0x45000000), (0, 0x45000000), (1, 0x46000000),
+                      (1, 0x44000000), (0, 0x44000000)]
     batches = []
-    for cancel, load in configurations:
-        batches.append(Batch(small_batch(model, rng), cancel, load))
+    for position, (cancel, load) in enumerate(configurations):
+        samples = small_batch(model, rng)
+
+        # Each write lands in the batch before the one it configures, so both neighbours must show in the outputs
+        for neighbour in configurations[max(position - 1, 0):position + 2]:
+            if neighbour != (cancel, load):
+                assert visible(model, samples, (cancel, load), neighbour), f'batch {position} hides {neighbour}'
+        batches.append(Batch(samples, cancel, load))
         finish(model, batches[-1])
     return [batches]
 
 
 def run_core_reset(rng):
     load = 0x46000000
+    late_load = 0x44800000
     segments = []
-    for configurations in ([DEFAULT_LOAD, load], [load, load]):
+    for configurations in ([DEFAULT_LOAD, load], [load, load], [late_load]):
         model = Canceller()
         batches = []
         for batch_load in configurations:
             batches.append(Batch(small_batch(model, rng), 1, batch_load))
             finish(model, batches[-1])
         segments.append(batches)
+    assert visible(Canceller(), segments[2][0].samples, (1, late_load), (1, load)), 'the last segment hides its load'
     return segments
 
 
