@@ -457,7 +457,7 @@ module solve_unit (
     logic [2:0]  op_kind [STAGE_PRODUCT+1];
     logic [4:0]  op_row [STAGE_SUM+1];
     logic [1:0]  op_mode [STAGE_PRODUCT+1];
-    logic [7:0]  op_address [STAGE_PRODUCT+1];
+    logic [7:0]  op_address [1:STAGE_PRODUCT];
     logic        op_capture [4];
     logic        op_last [STAGE_WEIGHT+1];
     logic [4:0]  op_high;
@@ -504,7 +504,6 @@ module solve_unit (
         end
     end
 
-    assign op_address[0] = address;
 
     // Bank ports: reads and the r_j write at stage 0, scaled column writes with the products
     logic        scale_store;
