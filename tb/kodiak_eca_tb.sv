@@ -115,6 +115,7 @@ module kodiak_eca_tb;
   longint pclk_cycle = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
+  bit core_reset_acted = 1'b0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
   longint last_progress = 0;
@@ -288,8 +289,11 @@ module kodiak_eca_tb;
         core_low_edges++;
         core_high_edges = 0;
       end
-      if (s_axis_tvalid && in_ready_sampled) input_accepted();
-      if (out_valid_sampled && m_axis_tready) output_accepted();
+      if (core_low_edges >= 5) core_reset_acted = 1'b1;
+
+      // Judge no handshake before the first reset has reached the ports, since the state is random until then
+      if (core_reset_acted && s_axis_tvalid && in_ready_sampled) input_accepted();
+      if (core_reset_acted && out_valid_sampled && m_axis_tready) output_accepted();
       if (cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("watchdog: no transfer for %0d cycles (input %0d, output %0d)", STALL_LIMIT, in_next,
                        out_next));
