@@ -48,3 +48,11 @@ endef
 define write_def_of
 	env ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
 endef
+
+# Clock tree report of a layout database at one corner
+# run_clock_report: $(1) database, $(2) corner, $(3) log
+define run_clock_report
+	env CLOCK_REPORT_DESIGN=$(abspath $(1)) CLOCK_REPORT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	grep -E '^clock_report:|^Clock |Latency|Skew|skew' $(3) | head -30
+endef
