@@ -63,5 +63,9 @@ export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Signals stay on M2 to M7, since the chip's grid owns M8 and M9.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl

@@ -2,6 +2,7 @@
 """Die size and macro placement of kodiak_eca"""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -179,18 +180,21 @@ def plan(design, cells):
     placement = {}
 
     # Lane band along the south edge
-    # The pairs share the width evenly, so the backs of neighbouring pairs abut and leave no sliver of rows
-    # too short for a tap cell.
+    # The pairs share the width evenly, and the backs of neighbouring pairs stand one to two sites apart. That
+    # leaves no sliver of rows too short for a tap cell, and keeps the macros' M1 to M3 obstructions at spacing,
+    # which they break when they stand closer than a site.
     pairs = lane_pairs(by_master[ACCUMULATOR])
     macro_width, macro_height = cells[ACCUMULATOR]["size"]
     pitch = width / len(pairs)
-    channel = pitch - 2 * macro_width
+    for index, (real, imaginary) in enumerate(pairs):
+        left = snap(x0 + index * pitch, SITE_WIDTH)
+        next_left = snap(x0 + (index + 1) * pitch, SITE_WIDTH)
+        back = math.floor((next_left - SITE_WIDTH - macro_width) / SITE_WIDTH + 1e-6) * SITE_WIDTH
+        placement[real] = (left, y0, "MY")
+        placement[imaginary] = (back, y0, "R0")
+    channel = min(placement[imaginary][0] - placement[real][0] - macro_width for real, imaginary in pairs)
     if channel < LANE_CHANNEL_MIN:
         sys.exit(f"floorplan: lane channel of {channel:.1f} um is under {LANE_CHANNEL_MIN} um")
-    for index, (real, imaginary) in enumerate(pairs):
-        left = x0 + index * pitch
-        placement[real] = (snap(left, SITE_WIDTH), y0, "MY")
-        placement[imaginary] = (snap(left + macro_width + channel, SITE_WIDTH), y0, "R0")
 
     # Sample buffers in the north east, one pin channel between them
     buffer_width, buffer_height = cells[SAMPLE_BUFFER]["size"]

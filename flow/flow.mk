@@ -46,16 +46,24 @@ PLACE_DB = $(FLOW_RESULTS)/3_place.odb
 PLACE_DEF = $(FLOW_RESULTS)/3_place.def
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 CTS_DEF = $(FLOW_RESULTS)/4_cts.def
+ROUTE_DB = $(FLOW_RESULTS)/5_route.odb
+ROUTE_DEF = $(FLOW_RESULTS)/5_route.def
+FINAL_DIR = $(FLOW_WORK)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_TOP)/base
 LAYOUT_PICTURE = $(FLOW_WORK)/layout.png
 TIMING_STAGE ?= 3_place
 TIMING_PATHS = $(FLOW_WORK)/timing_paths.tsv
 TIMING_BY_UNIT = $(FLOW_WORK)/timing_by_unit.txt
 
-.PHONY: synth floorplan place cts picture timing FORCE
+.PHONY: synth floorplan place cts route final picture timing FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DEF)
 cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_GDS)
 picture: $(LAYOUT_PICTURE)
 timing: $(TIMING_BY_UNIT)
 FORCE:
@@ -76,6 +84,8 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(TOOLS_DIR)/synth.tc
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS) $(FLOW_CONFIG) $(addprefix $(FLOW_SOURCE)/,floorplan.py scan.tcl pdn.tcl),$(LAYOUT_OVERRIDES)))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha256 $(FLOW_CONFIG) $(addprefix $(FLOW_SOURCE)/,io.tcl scan.tcl),))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha256 $(FLOW_SOURCE)/cts.tcl,))
+$(eval $(call content_stamp,route,$(STAMPS)/cts.sha256,))
+$(eval $(call content_stamp,final,$(STAMPS)/route.sha256 $(FLOW_SOURCE)/final.tcl,))
 
 # Cell count by threshold voltage
 # count_vt: $(1) netlist; fails where SLVT is over 28% of the cells
@@ -128,7 +138,32 @@ $(CTS_DEF): $(STAMPS)/cts.sha256 | $(PLACE_DEF)
 	@echo "cts: clock tree, macro clocks, setup and hold repair"
 	$(call run_layout,do-cts,,$(FLOW_LOGS)/cts.log)
 	$(call write_def_of,$(CTS_DB),$(CTS_DEF))
-	grep -E '^cts:|CTS-0901|worst slack' $(FLOW_LOGS)/cts.log
+	grep -E '^cts:|CTS-0901|RSZ-0032|worst slack' $(FLOW_LOGS)/cts.log
+	$(call run_clock_report,$(CTS_DB),SS,$(FLOW_LOGS)/clock_report_ss.log)
+	$(call run_clock_report,$(CTS_DB),FF,$(FLOW_LOGS)/clock_report_ff.log)
+
+# Global routing, repair, detailed routing and fill
+# The step fails on any marker that the router leaves, since sign-off allows none.
+$(ROUTE_DEF): $(STAMPS)/route.sha256 | $(CTS_DEF)
+	@echo "route: global routing, repair, detailed routing, fill"
+	$(call run_layout,do-route,,$(FLOW_LOGS)/route.log)
+	$(call write_def_of,$(ROUTE_DB),$(ROUTE_DEF))
+	grep -E 'GRT-9010|GRT-9011' $(FLOW_LOGS)/route.log | tail -2 || true
+	grep -A2 'report_worst_slack' $(FLOW_REPORTS)/5_global_route.rpt | grep 'worst slack'
+	@markers=$$(grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt || true); \
+	echo "route: $$markers router markers"; test "$$markers" -eq 0
+
+# Final database, DEF and GDS
+# The GDS takes the kit's cells from their own layout. The SRAM macros have none in the kit, so they stay empty
+# boxes in it, as GDS_ALLOW_EMPTY lets them.
+$(FINAL_GDS): $(STAMPS)/final.sha256 | $(ROUTE_DEF)
+	@echo "final: extraction, final report, GDS"
+	$(call run_layout,do-finish,,$(FLOW_LOGS)/final.log)
+	$(call run_layout,do-gds,,$(FLOW_LOGS)/gds.log)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	@echo "final: $(FINAL_DEF) and $(FINAL_GDS)"
 
 # Picture of the placed design
 $(LAYOUT_PICTURE): $(PLACE_DEF)

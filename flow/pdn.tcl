@@ -17,10 +17,15 @@ set chip_grid_pitch 20.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs stand every 2.7 um, so that the 18 nm rails reach a via stack within 1.35 um. At 5.4 um the
+# lane band, which switches every cycle, dropped 20 mV on its rows.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $chip_grid_pitch -offset 5.0
+# M7 straps of each net stand every 5.4 um and the M8 straps have the layer's widest 2 um. With M7 every
+# 10.8 um and M8 at 1.6 um, the SRAMs at the die's edges took their current sideways over M6 and M8 and
+# dropped 26 mV.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $chip_grid_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $chip_grid_pitch -offset 5.0
 
 # Vias between the layers
@@ -33,7 +38,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# Every macro has its supply straps on M4, joined to the core grid's M5 straps that cross it.
+# Every macro has its supply straps on M4. Its own M5 pairs stand every 1.08 um over it and join the M4 straps
+# to the core grid's M6 straps, because with the core's M5 alone an accumulator SRAM took its 13 mA through one
+# or two straps a net and dropped 35 mV.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-puts "pdn: core grid from M1 rails to M9 pins at a $chip_grid_pitch um pitch, macro grids on M4 and M5"
+add_pdn_connect -grid macros -layers {M5 M6}
+puts "pdn: core grid from M1 rails to M9 pins at a $chip_grid_pitch um pitch, macro grids from M4 to M6"
