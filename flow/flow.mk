@@ -165,9 +165,9 @@ $(FINAL_GDS): $(STAMPS)/final.sha256 | $(ROUTE_DEF)
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 	@echo "final: $(FINAL_DEF) and $(FINAL_GDS)"
 
-# Picture of the placed design
-$(LAYOUT_PICTURE): $(PLACE_DEF)
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACE_DEF)) LAYOUT_PICTURE=$(abspath $@) \
+# Picture of the routed design
+$(LAYOUT_PICTURE): $(FINAL_GDS)
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_PICTURE=$(abspath $@) \
 		LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit $(FLOW_SOURCE)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
