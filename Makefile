@@ -6,11 +6,12 @@ SIGNOFF_CONFIG = signoff/kodiak_eca.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include tools/verify.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-check cases-check bench mutants early floorplan-check signoff clean unit-registers
+.PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers
 
-all: place picture
+all: final picture
 
 # Reference model
 model-check:
@@ -37,8 +38,20 @@ floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk
 	$(PYTHON) scripts/vt_mix.py $(PLACE_DEF)
 
+# Placement, grid, routing and slack of the routed design
+# Sign-off's own checks judge the layout, so a miss fails here unless signoff/pending lists it.
+layout-check: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,constrained \
+		--out $(SIGNOFF_OUT)/layout
+
+# Whole sign-off, then the project's own checks
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) floorplan-check equiv-layout scan-shift four-state unit-registers
+
 # Continuous integration
-ci: model-check cases-check unit-registers bench place early floorplan-check
+ci: model-check cases-check unit-registers bench final early floorplan-check layout-check equiv-layout scan-shift \
+	four-state
 
 clean:
 	rm -rf build/*
