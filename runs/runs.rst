@@ -35,3 +35,39 @@ use ideal clocks.
      - 0.099 (placement)
      - not run
      - 14,400
+   * - 003 scan enable and clock tree
+     - 2b3b3cf, draft of 0d4814c
+     - clock tree
+     - +2.7
+     - 0
+     - +9.6 (SS and FF)
+     - n/a
+     - n/a
+     - 13,970
+   * - 004 first routing and power grid
+     - 0d4814c
+     - GDS
+     - +8.2 (global routing)
+     - 0
+     - +10.0 (SS and FF)
+     - none
+     - 12, then 0
+     - 14,574
+   * - 005 first sign-off
+     - 0d4814c
+     - sign-off (FAIL: ir, clocks, structure, gatesim)
+     - +14.3
+     - 0
+     - +8.7 (FF)
+     - none
+     - 0
+     - 14,574
+   * - 006 second sign-off
+     - 0d4814c
+     - sign-off (FAIL: gatesim)
+     - +18.5
+     - 0
+     - +7.1 (FF)
+     - none
+     - 0
+     - 14,501
