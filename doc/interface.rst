@@ -27,24 +27,25 @@ Port                Dir  Width        Clock  Edge          Budget
 ``m_axis_tvalid``   out  1            clk    east          285 ps
 ``m_axis_tlast``    out  1            clk    east          285 ps
 ``m_axis_tready``   in   1            clk    east          285 ps
-``pclk``            in   1                   north         10 ns period
-``presetn``         in   1                   north         asynchronous, active low
-``paddr``           in   12           pclk   north         5 ns
-``psel``            in   1            pclk   north         5 ns
-``penable``         in   1            pclk   north         5 ns
-``pwrite``          in   1            pclk   north         5 ns
-``pwdata``          in   32           pclk   north         5 ns
-``prdata``          out  32           pclk   north         5 ns
-``pready``          out  1            pclk   north         5 ns
-``pslverr``         out  1            pclk   north         5 ns
-``scan_en``         in   1            clk    north         half the period, every mode
-``scan_in``         in   SCAN_CHAINS  chain  north         half the period, every mode
-``scan_out``        out  SCAN_CHAINS  chain  north         half the period, every mode
+``pclk``            in   1                   north west    10 ns period
+``presetn``         in   1                   north west    asynchronous, active low
+``paddr``           in   12           pclk   north west    5 ns
+``psel``            in   1            pclk   north west    5 ns
+``penable``         in   1            pclk   north west    5 ns
+``pwrite``          in   1            pclk   north west    5 ns
+``pwdata``          in   32           pclk   north west    5 ns
+``prdata``          out  32           pclk   north west    5 ns
+``pready``          out  1            pclk   north west    5 ns
+``pslverr``         out  1            pclk   north west    5 ns
+``scan_en``         in   1            clk    north east    half the period, every mode
+``scan_in``         in   40           chain  north east    half the period, every mode
+``scan_out``        out  40           chain  north east    half the period, every mode
 ==================  ===  ===========  =====  ============  ==================================
 
 ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers, within 709 ps. ``scan_en``
 must be 0 in functional operation. Each scan chain holds flops of one clock only, and its ports are timed
-against that clock. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, because the chains are
+against that clock. Bits 0 to 38 are the 39 chains on ``clk`` and bit 39 is the chain on ``pclk``
+(``SCAN_CHAINS`` is 40). In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, because the chains are
 stitched during layout.
 
 Input stream
@@ -139,15 +140,28 @@ The three flags of ``STATUS`` are sticky. Writing 1 to a flag clears it, and wri
 Configuration and status timing
 ===============================
 
-A value written to ``CONTROL`` or ``DIAG_LOAD`` reaches the core's PENDING register at most 4 pclk plus 3 clk
-cycles after the pclk edge that ends the write. A batch uses the PENDING value in the cycle in which its first
-sample is accepted. A write that ends at least that bound before that cycle is used by the batch. A write that
-ends after it is not. For a write in between, the batch or the next one may be the first to use it.
+The crossing times below were measured by the register block's own testbench (``make unit-registers``). A
+time counts from the pclk edge that ends the write, from the end of the internal core reset, or from the clk
+cycle in which the solve latency ends.
+
+=====================================================================  ====================================
+Crossing                                                               Time
+=====================================================================  ====================================
+APB write to PENDING, handshake idle                                   at most 1 pclk plus 4 clk
+APB write to PENDING, transfer in flight                               at most 8 pclk plus 12 clk
+End of core reset to ``config_valid``                                  at least 64 clk, at most 76 clk
+                                                                       plus 12 pclk
+Status event to the registers, handshake idle                          at most 2 clk plus 4 pclk
+Status event to the registers, message in flight                       at most 10 clk plus 12 pclk
+=====================================================================  ====================================
+
+A batch uses the PENDING value in the cycle in which its first sample is accepted. A configuration write made
+at least 8 pclk plus 12 clk cycles before that cycle is used by the batch. A write that ends after that cycle
+is not. For a write in between, the batch or the next one may be the first to use it.
 
 A batch's status event updates the sticky flags, ``FAIL_COLUMN``, ``SOLVE_CYCLES`` and ``BATCH_COUNT``
-together, at most 4 pclk plus 3 clk cycles after the batch's solve latency ends. The batch's first output beat
-cannot appear before its solve latency ends, so the registers hold the batch's status at most that bound after
-its first output beat appears.
+together, within the status bound above. The batch's first output beat cannot appear before its solve latency
+ends, so the registers hold the batch's status at most that bound after its first output beat appears.
 
 Where requests meet
 ===================
@@ -160,7 +174,8 @@ Where requests meet
      - Outcome
    * - An APB write while a configuration transfer is under way
      - The register takes the value at once, and a read returns it. The transfer in flight carries the
-       earlier snapshot unchanged, and the new value follows in a second transfer within the bound above.
+       earlier snapshot unchanged, and the new value follows in a second transfer within 8 pclk plus 12 clk
+       cycles.
    * - Two writes before one batch boundary, to one register or to both
      - The batch uses the latest value that reached PENDING before its first sample, as the bound above
        decides. ``CANCEL`` and ``DIAG_LOAD`` are always adopted as a pair that stood together in the
@@ -194,7 +209,12 @@ Resets
 During a core reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0. During an APB reset ``pready`` is 0, and an
 APB access waits in its access phase until the reset ends. Until the internal reset asserts (Kodiak-ECA
 specification, Resets) the ports keep working. A beat accepted in those cycles is discarded by the reset, and
-an output beat taken in them is valid.
+an output beat taken in them is valid. At power-up the flops hold unknown values until then, and the streams
+must be ignored.
+
+At power-up, assert ``presetn`` no later than ``rst_n``. A core that leaves reset more than about 60 ns before
+the APB reset takes hold can adopt the registers' undefined power-up values as its configuration. During
+operation the two resets can be asserted in any order.
 
 Reset in each phase
 -------------------
@@ -233,10 +253,11 @@ takes its first sample once both have ended and the defaults have reached PENDIN
 First access after a reset
 --------------------------
 
-After a core reset, ``s_axis_tready`` stays 0 until the core holds a configuration, which takes at most 10
-pclk plus 70 clk cycles after the internal reset ends when the register block is out of reset. The core waits
-63 clk cycles of that time before it asks for the configuration, to let any message that the reset cut off
-settle. A beat offered in the first cycle after the reset waits and is accepted as sample 0 when
+After a core reset, ``s_axis_tready`` stays 0 until the core holds a configuration (``config_valid``), which
+takes at least 64 clk and at most 76 clk plus 12 pclk cycles after the internal reset ends when the register
+block is out of reset. The wait of at least 64 cycles lets any message that the reset cut off settle.
+``s_axis_tready`` rises one clk cycle after ``config_valid``. The core's units leave reset two clk cycles after
+the port registers, well before that. A beat offered in the first cycle after the reset waits and is accepted as sample 0 when
 ``s_axis_tready`` rises. The first output beat comes from batch 0. APB accesses are not affected by a core
 reset, and a write during one completes at once.
 

@@ -21,16 +21,25 @@ stream formats, the register map and the outcome wherever requests meet are in t
 The rounding and the order of each operation are fixed below to make the output bit exact. The reference model
 in ``model/`` follows these rules, and the testbench compares the design with it.
 
+The RTL is frozen from commit 30b839f on; a later change needs a reason from a report, a review or a failing test.
+
 Sizes set after the first synthesis
 -----------------------------------
 
-The lane count ``LANES`` is the sizing parameter (accepted range 3 to 8). It is set once, after the first
-synthesis, to the value whose cell count comes nearest 82,000. The scan chain count ``SCAN_CHAINS``, the final
-cell count and the die size follow from that synthesis, and the figures below that depend on them are given
-for six lanes. If you change LANES, the batch timing below scales with C.
+The lane count ``LANES`` is the sizing parameter (accepted range 3 to 8). It was set after the first synthesis
+to the value whose cell count comes nearest 82,000, and the scan chain count ``SCAN_CHAINS``, the cell count
+and the die size follow from it. Every figure below is given for these sizes. If you change LANES, the batch
+timing below scales with C.
 
-Until the first synthesis, LANES is 6, SCAN_CHAINS is 64, the cell count is about 82,000 (an estimate) and the
-die is about 205 by 137 um.
+==========================  ==============================================================
+Item                        Value
+==========================  ==============================================================
+``LANES``                   5 (82,709 cells at 5 lanes, 76,172 at 4, first synthesis)
+C                           38 cycles a sample
+``SCAN_CHAINS``             40 (39 clk chains of at most 481 flops, one pclk chain of 154)
+Cells, last synthesis       82,559
+Die                         207.36 by 138.24 um (28,665 um2)
+==========================  ==============================================================
 
 Data flow and units
 ===================
@@ -47,13 +56,16 @@ Samples enter on the west edge and the residual leaves on the east edge. Each un
    * - Input stage
      - ``stream_input``
      - Accepts beats into a 4-entry skid FIFO, counts the sample index 0 to 511, writes the sample buffer
+   * - Batch control
+     - ``batch_control``, ``read_out``, ``solve_timer``
+     - Sample slots, the interlocks, adoption of PENDING, the read-out of the sums and the solve latency count
    * - Basis generator
      - ``basis_generator``
      - Phasor ROM, two rotators, three delay lines of six taps, and the broadcast register that holds the
        18 basis values and the surveillance value of a sample
    * - Accumulation lanes
      - ``accumulation_lane``
-     - ``LANES`` copies. Each has a pipelined copy of the broadcast, an operand select, four 16 by 16
+     - ``LANES`` copies, each pair fed by a ``broadcast_copy``. Each has a pipelined copy of the broadcast, an operand select, four 16 by 16
        multipliers, two 48-bit adders and two 64x64 two-port accumulator SRAMs (real and imaginary parts)
    * - Lane schedule
      - ``lane_schedule``
@@ -66,12 +78,15 @@ Samples enter on the west edge and the residual leaves on the east edge. Each un
      - ``apply_lane``
      - Two weight sets (in use and pending), its own phasor ROM, rotators and delay lines, two complex
        multiply-accumulates of 20 by 16 bits, rounding and saturation, output FIFO
+   * - Output stage
+     - ``stream_output``
+     - The ``m_axis`` register
    * - Sample buffer
      - ``sample_buffer``
      - Two 256x128 SRAMs, one batch each, two samples a word
    * - Register block
      - ``apb_registers``
-     - APB slave, registers, the configuration and status crossings
+     - APB slave and registers, with the crossings ``config_crossing`` and ``status_crossing``
    * - Wrappers
      - ``sram_64x64_2p``, ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
        ``reset_synchronizer``
@@ -231,18 +246,18 @@ C (cycles a sample)        63      48      38      32      27      24
 Batch period, 512 C    32,256  24,576  19,456  16,384  13,824  12,288
 =====================  ======  ======  ======  ======  ======  ======
 
-At six lanes a sample takes 32 cycles, or 44 MS/s, against the line rate of 15.36 MS/s (one sample every 91.8
-cycles). The input FIFO hides the read-out at the line rate.
+At five lanes a sample takes 38 cycles, or 37 MS/s, against the line rate of 15.36 MS/s (one sample every
+91.8 cycles). The input FIFO hides the read-out at the line rate.
 
 Phases of a batch
 -----------------
 
 ==============  ==========================================
-Phase           Cycles at six lanes
+Phase           Cycles at five lanes
 ==============  ==========================================
-Accumulation    32 a sample, 16,384 a batch
+Accumulation    38 a sample, 19,456 a batch
 Read-out        at most 200 a batch
-Solve           about 5,500 (estimate), bound 12,000
+Solve           4,392 measured, bound 12,000
 Apply           9 a sample, 4,608 a batch
 ==============  ==========================================
 
@@ -253,8 +268,8 @@ the lanes and the solve unit has a free matrix bank, and the lanes take no sampl
 runs two complex multiply-accumulates a cycle over the 18 columns, and output backpressure stalls only the
 apply.
 
-The sustained rate at the full input rate is C cycles a sample plus at most 200 cycles a batch, which is 32.4
-cycles a sample at six lanes.
+The sustained rate at the full input rate is C cycles a sample plus at most 200 cycles a batch. At five lanes
+the testbench measures 38.4 cycles a sample.
 
 Solve schedule
 --------------
@@ -273,21 +288,22 @@ The single-port matrix bank gives one access a cycle. Each round k of a Cholesky
 of L(j, k) besides the reads of L(i, k), and each L(i, j) and r_j is written back.
 
 =======================================================  ===========================
-Step                                                     Cycles (estimate)
+Step                                                     Cycles (plan estimate)
 =======================================================  ===========================
 Drain of the input FIFO and lanes after the last sample  up to about 140
 Read-out, 189 beats                                      at most 200
 Cholesky, 969 terms and 18 reciprocal square roots       about 3,400
 Forward and back substitution, 306 terms                 about 1,700
 Weight conversion and delivery                           about 50
-Solve latency                                            about 5,500, bound 12,000
+Solve latency, estimate                                  about 5,500, bound 12,000
+Solve latency, measured (``workload``, largest)          4,392
 =======================================================  ===========================
 
 With one term a cycle, the 969 Cholesky terms take about 1,070 issue cycles, because the last three columns
 wait on the loop. The rest of the Cholesky figure is the reciprocal square root, the pipeline drain and the
-write-back of each column. The testbench measures the real figure. It is kept well under 7,000 so that at
-eight lanes the solve latency and the apply (about 10,100 cycles) also fit within the 12,288-cycle batch
-period.
+write-back of each column. The measured solve latency of 4,392 cycles is 20% under the estimate. It is kept
+well under 7,000 so that at eight lanes the solve latency and the apply (about 9,200 cycles) would also fit
+within the 12,288-cycle batch period.
 
 Solve latency
 -------------
@@ -330,7 +346,7 @@ Read-out, solve and apply of a batch overlap the accumulation of the next. Four 
 Because the pending weight set is separate, output backpressure never delays a solve. A long stall of
 ``m_axis_tready`` holds the apply of batch b and with it bank b mod 2. The input then stops at the first
 sample of batch b + 2, and no sample is lost. Read-out, solve and apply must end within one batch period, or
-the input stalls. They need about 10,100 cycles of the 16,384 at six lanes.
+the input stalls. They need about 9,200 cycles of the 19,456 at five lanes.
 
 Configuration in force
 ----------------------
@@ -346,14 +362,18 @@ Measured figures
 The testbench prints two figures in its workload run, where the input is always valid and the output always
 ready. ``sample_cycles`` is the number of clk cycles per accepted sample from the first sample of batch 2
 (batches count from 0 after a reset) to the last sample of the final batch. ``solve_cycles`` is the largest
-solve latency in the run. The sample goal is revised if ``LANES`` leaves 6.
+solve latency in the run.
 
-==================  ==========================  ===============
-Figure              Sign-off goal               Limit
-==================  ==========================  ===============
-``sample_cycles``   ``bench_sample_cycles``     at most 32.5
-``solve_cycles``    ``bench_max_solve_cycles``  at most 12,000
-==================  ==========================  ===============
+==================  ==========================  ===============  ========  ======
+Figure              Sign-off goal               Limit            Measured  Result
+==================  ==========================  ===============  ========  ======
+``sample_cycles``   ``bench_sample_cycles``     at most 32.5     38.4      open
+``solve_cycles``    ``bench_max_solve_cycles``  at most 12,000   4,392     met
+==================  ==========================  ===============  ========  ======
+
+The sample goal was derived for six lanes, where a sample takes 32 cycles. At five lanes the accumulation alone
+takes 38 cycles a sample, so the goal cannot be met without moving the lane count away from the size target.
+It is listed as open in sign-off, with its measured figure.
 
 Clocks and modes
 ================
@@ -399,8 +419,9 @@ Pin          Minimum low time  Internal reset  Domain
 
 Each internal reset asserts at the 3rd or 4th rising edge of its clock after the pin falls, and ends at the
 5th or 6th rising edge after the pin rises. The minimum lengths cover the synchronizer, the one-cycle latency
-of the clock gates and the handshake flops of the crossings, with margin. You can assert the two resets in any
-order and overlap them. At power-up, assert both for at least these lengths with both clocks running.
+of the clock gates and the handshake flops of the crossings, with margin. During operation you can assert the
+two resets in any order and overlap them. At power-up, assert both for at least these lengths with both clocks
+running, and assert ``presetn`` no later than ``rst_n`` (see Integration).
 
 The stream ports follow ``core_reset`` at once. The rest of the core takes it through two register stages, a
 root and one copy in each unit, lane pair and lane, so it enters and leaves reset two clk cycles after the
@@ -410,7 +431,9 @@ A core reset alone returns the whole datapath to idle. The sample index returns 
 delay lines become zero, both weight sets are marked empty (every weight is written again before a batch uses
 it), and a partial batch's sums are discarded. A batch in read-out or solve is dropped without a status event,
 and the rest of a batch in apply is not emitted. The register block is untouched. On leaving reset, the core
-asks the register block for the configuration and takes no sample until it holds one.
+asks the register block for the configuration and takes no sample until it holds one (``config_valid``).
+``s_axis_tready`` rises one clk cycle after ``config_valid``. The Kodiak-ECA interface gives the time from
+the end of a core reset to ``config_valid``.
 
 An APB reset alone returns the registers to their defaults and clears the sticky flags. The core keeps
 running. The defaults then cross to the core like any write and apply from the next batch that starts after
@@ -433,7 +456,8 @@ APB reset, mark the configuration dirty. When the handshake is idle and the conf
 side loads the snapshot register ``{CANCEL, DIAG_LOAD}``, clears dirty and raises the request. The clk side
 copies the snapshot into its PENDING register at once and acknowledges. A write that arrives while a transfer
 is under way marks dirty again and is sent as soon as the handshake is idle. The core adopts PENDING at a
-batch's first sample.
+batch's first sample. The Kodiak-ECA interface gives the measured crossing times, and a configuration write
+made at least 8 pclk plus 12 clk cycles before a batch's first sample is used by that batch.
 
 The snapshot register is never reset and is loaded only while the handshake is idle. A reset on either side
 therefore cannot change it while the other side captures it, and no torn value can be adopted. After a core
@@ -468,7 +492,7 @@ Scan and clock gating
 
 The design is full scan. Each flop is swapped for its scan twin after the floorplan, and the chains are
 stitched by location after the first global placement. A chain holds at most 500 flops, all of one clock, and
-needs no lockup latch. ``scan_in`` and ``scan_out`` are ports of the RTL (``scan_out`` is tied to 0 there).
+needs no lockup latch. The design has 40 chains: 39 on ``clk`` of at most 481 flops and one on ``pclk`` of 154. ``scan_in`` and ``scan_out`` are ports of the RTL (``scan_out`` is tied to 0 there).
 Chains shift at 100 MHz in ``shift`` mode.
 
 A register group that shares an enable (8 bits or more) is clocked through ``clock_gate``, one ICG cell whose
@@ -476,9 +500,11 @@ test enable is ``scan_en`` and whose enable is the group enable ORed with the do
 wrappers gate each macro clock pin while that port is not accessed. The snapshot and message registers are
 gated by their load enable alone, since they have no reset.
 
-No gate enable depends on ``s_axis_tvalid`` or ``m_axis_tready``, because a gate checks its enable against
-the early clock at the gate and these ports arrive late. The few registers that load on a stream handshake
-(the output register and the input's pointers and sample index) take a plain enable instead.
+No gate enable depends on an input port or on a single flop of large fan-out, because a gate checks its
+enable against the early clock at the gate, which stands 130 to 150 ps ahead of its registers in the tree. The
+few registers that load on a stream handshake (the output register and the input's pointers and sample index)
+take a plain enable instead. The core reset reaches the gate enables through a registered copy in each unit,
+lane pair and lane.
 
 Floorplan
 =========
@@ -490,27 +516,28 @@ input stream's pins are on the west edge and the output stream's on the east edg
 Size
 ----
 
-====================================================  ============
-Item                                                  Area (um2)
-====================================================  ============
-Synthesized cells, about 82,000 cells (estimate)      about 11,000
-12 accumulator SRAMs, 8.36 by 28 um                   2,809
-2 matrix SRAMs, 16.72 by 42 um                        1,404
-2 sample-buffer SRAMs, 16.72 by 84 um                 2,809
-Cells and macros                                      about 18,020
-Core at 66% starting utilization                      about 27,300
-====================================================  ============
+====================================================  ============  ================
+Item                                                  Plan          Built
+====================================================  ============  ================
+Synthesized cells                                     about 82,000  82,559
+Cell area (um2)                                       about 11,000  14,501
+Accumulator SRAMs, 8.36 by 28 um                      12            10
+Macro area (um2)                                      7,020         6,554
+Die (um)                                              205 by 137    207.36 by 138.24
+Die area (um2)                                        about 28,000  28,665
+Hold buffers after routing                            about 6,800   about 6,650
+====================================================  ============  ================
 
-A 3:2 rectangle of 27,300 um2 is about 202 by 135 um, which with the core margin gives a die of about 205 by
-137 um. Hold buffers at the macro inputs (about five an input for about 1,360 driven inputs, which makes about
-6,800 buffers and 450 um2) and the clock tree come on top of the starting utilization and raise the density to
-about 68%. They must be counted in the density of the lane channels.
+The die is sized from the synthesized netlist at 66% starting utilization of cells and macros (66.1% in the
+first placement). The cell area after routing includes the hold buffers and the clock tree. It is larger than
+the plan's because the solve unit is about three times the plan's share of cells.
 
 Regions
 -------
 
-The pins of each macro are on its west edge (M4), and each macro faces the logic that uses it. The macros
-obstruct M1 to M4 only, and signals cross them on M5 to M7.
+The pins of each macro are on one vertical edge (M4), and each macro faces the logic that uses it. The macros
+obstruct M1 to M4 only, and signals cross them on M5 to M7. The macros are placed by ``flow/floorplan.py``,
+which reads the die and macro sizes by query and reports overlaps, pin facing and channel widths.
 
 .. list-table::
    :header-rows: 1
@@ -521,9 +548,10 @@ obstruct M1 to M4 only, and signals cross them on M5 to M7.
      - Contents
    * - Lane band
      - South, y from 0 to about 45 um, whole width
-     - The accumulator SRAMs as six lane pairs at a 32 um pitch (about 190 um). The real-part SRAM is
-       mirrored to turn both pin edges toward a channel of about 15 um, which holds that lane's read registers
-       and adders. The rest of the lane sits above its pair.
+     - The accumulator SRAMs as five lane pairs at a 41.5 um pitch. The real-part SRAM is mirrored to turn
+       both pin edges toward a channel of about 24.7 um (the plan had 15 um), which holds that lane's read
+       registers, adders and hold buffers. The backs of neighbouring pairs stand one to two sites apart, to
+       keep the macros' M1 to M3 obstructions at spacing. The rest of the lane sits above its pair.
    * - Basis generator
      - Centre, above the lane band
      - Broadcast register, placed centrally to feed both halves of the lane band
@@ -532,36 +560,48 @@ obstruct M1 to M4 only, and signals cross them on M5 to M7.
      - Skid FIFO and sample index, beside the west pins
    * - Solve unit
      - North centre
-     - The two matrix SRAMs near the north edge, the loader facing the lanes
+     - The two matrix SRAMs flush with the north edge, pins facing a 20 um channel between them, and the
+       loader facing the lanes
    * - Sample buffer
-     - East, above the lane band
-     - The two SRAMs side by side, one mirrored. Both pin edges face one channel that holds their read
-       and write registers
+     - North east, from y = 54 um to the north edge
+     - The two SRAMs side by side, one mirrored, flush with the east edge. Both pin edges face one 15 um
+       channel that holds their read and write registers
    * - Apply lane
      - West of the sample buffer
-     - At least 2,000 um2. It reaches the east output pins over the macros.
+     - The east output pins stand between the lane band's macros and the sample buffer
    * - Register block
      - North west
      - Beside the APB pins
 
-The lane band and the sample buffer stack to about 45 + 84 = 129 um of the 137 um height. The macros are
-placed by ``flow/floorplan.py``, which reads the die and macro sizes by query and reports overlaps, pin facing
-and density.
+The lane band and the sample buffer stack to 138 um, the full height, with 26 um of rows between the lane
+macros and the sample buffer.
 
 Clock tree
 ==========
 
 The clock tree of ``clk`` is built over its registers, and ``pclk`` has a small tree over the register block.
-The SRAM clock pins (behind their wrapper clock gates) are taken off the tree while it is built and are then
-hung on the register tree near their macros. Each SRAM is then clocked with the registers that drive it, which
-keeps hold repair at the macro inputs small. The clock wires are given M5's RC for the tree, and the
-constraints are read again after the tree, with clocks propagated. The registers at the stream ports sit near
-the mean clock arrival, from which the port budgets count.
+The 24 macro clock pins hang on the outputs of their wrapper clock gates, which the tree balances as leaves.
+The clock wires are given M5's RC for the tree, and the constraints are read again after the tree, with clocks
+propagated. The registers at the stream ports sit near the mean clock arrival, from which the port budgets
+count.
 
-Each macro input needs 50 ps of hold at every corner plus the 8 ps of uncertainty. Hold is repaired at the
-fast corner with buffers in the lane channels. The macro clock-to-output is 218 ps (240 ps derated, from the
-typical view) and its setup is 50 ps. Macro outputs are therefore registered before any logic, and macro
-inputs are driven from flops.
+=============================================  ============
+Figure (sign-off, routed)                      Value
+=============================================  ============
+Clock latency of ``clk``                       about 310 ps
+Skew of ``clk``                                38 ps
+Largest clock slew                             35 ps
+Spread of the port registers about the mean    20 ps
+=============================================  ============
+
+Each macro input needs 50 ps of hold at every corner plus the 8 ps of uncertainty. The macro clock-to-output is
+218 ps (240 ps derated, from the typical view) and its setup is 50 ps. Macro outputs are therefore registered
+before any logic, and macro inputs are driven from flops. At FF a lane SRAM is clocked about 60 ps after the
+registers that drive its write data, so each such input takes about five hold buffers. Hold is repaired at the
+fast corner with buffers in the lane channels. At the tree stage about 3,000 of 5,700 hold buffers ended at
+SRAM inputs and about 2,500 at the scan inputs of flops whose chain neighbour hangs on another leaf of the
+tree, and about 6,650 stand after routing. Moving the SRAM clock gates up the register tree saved only 38 buffers and spread the port
+registers to 43 ps, so it is not done.
 
 Power
 =====
@@ -569,38 +609,39 @@ Power
 Grid
 ----
 
-The grid has M1 rails, straps on M5 to M7, and M8 and M9 straps on the chip grid's pitch. The supply pins are
-the M9 straps, where the chip's grid lands, and the static IR drop is judged from them. It must be at most 3%
-of each rail (21 mV at the typical corner's 0.7 V). The drop above the M9 straps belongs to the chip, and the
-integration notes state it. Macro supply pins (M4) are joined by macro grids. Because the platform gives M8
-and M9 no resistance, the grid script sets their RC, and vias between M6 and M7 use a cut pitch.
+The grid has M1 and M2 rails, M5 pairs every 2.7 um, M6 and M7 straps every 5.4 um, and M8 and M9 straps on
+the chip grid's 20 um pitch (M8 2 um wide, M9 1.6 um wide). The supply pins are the M9 straps, where the chip's
+grid lands, and the static IR drop is judged from them. It must be at most 3% of each rail (21 mV at the
+typical corner's 0.7 V). The drop above the M9 straps belongs to the chip. Macro supply pins (M4) are joined
+to the core's M6 straps by a macro grid of M5 pairs every 1.08 um over each macro. Because the platform gives
+M8 and M9 no resistance, the grid script sets their RC, and vias between M6 and M7 use a cut pitch.
 
 Budget by region
 ----------------
 
 Sign-off counts each macro's Liberty clock energy of 1.345 pJ a clock edge and adds the requirements' macro
 estimates on top (1.5 mW for a 64x64, 3 mW for a 256x64 and 5 mW for a 256x128 macro). At 1.41 GHz a clock pin
-that toggles in each cycle costs 3.8 mW. An accumulator SRAM, clocked on both ports in nearly every cycle at
-the full input rate, draws 7.6 mW. The wrappers gate each macro clock while it is idle. The matrix banks then
-draw clock energy at most during the solve (about a third of a batch period at six lanes), and the sample
-buffers for 512 accesses a batch. Ungated, those four macros would draw about 14 mW more.
+that toggles in each cycle costs 3.8 mW, and an accumulator SRAM clocked on both ports in every cycle would
+draw 7.6 mW. The wrappers gate each macro clock while it is idle. The matrix banks then draw clock energy at
+most during the solve (about a fifth of a batch period), and the sample buffers for 512 accesses a batch.
 
-The logic figures are a budget at the workload's full input rate, to be compared with the sign-off power
-figure of the first routed database. All figures are estimates, because they rest on typical-only SRAM models.
+The figures below are sign-off's power of the routed database (TT, 0.7 V, activity of the ``workload`` run at
+the full input rate), split by placement region. They are estimates, because they rest on typical-only SRAM
+models. Clock tree buffers count in the region where they are placed.
 
-================================  ===========  ==============  =====  =====  ========
-Region                            Macro clock  Macro estimate  Logic  Total  Density
-                                  (mW)         (mW)            (mW)   (mW)   (W/mm2)
-================================  ===========  ==============  =====  =====  ========
-Lane band, 205 by 45 um           91           18              30     139    15
-Solve unit                        1.3          6               12     19
-Sample buffer and apply lane      0.1          10              8      18
-Basis generator and input stage                                6      6
-Register block                                                 1      1
-Whole block, 205 by 137 um        92           34              57     183    6.5
-================================  ===========  ==============  =====  =====  ========
+=====================================  ===========  ==============  =====  =====  ========
+Region                                 Macro clock  Macro estimate  Logic  Total  Density
+                                       (mW)         (mW)            (mW)   (mW)   (W/mm2)
+=====================================  ===========  ==============  =====  =====  ========
+Lane band, 207 by 45 um                68.7         15              23.3   107.0  11.5
+Solve unit                             0.6          6               1.3    7.9
+Sample buffer and apply lane           0.4          10              2.5    12.9
+Basis generator, input stage and rest                               5.9    5.9
+Whole block, 207 by 138 um             69.7         31              33.0   133.7  4.7
+=====================================  ===========  ==============  =====  =====  ========
 
-The lane band holds about three quarters of the power in a third of the area, and the grid is densest there.
+The lane band holds four fifths of the power in a third of the area, and the grid is densest there. The
+plan's budget for six lanes was 183 mW.
 
 Vt rules and leakage recovery
 =============================
@@ -614,6 +655,70 @@ allows, with the same footprints and no change to placement or routing, until RV
 Setup at SS and hold at FF stay met, and the ECO is signed off separately at the same limits. TT leakage is
 reported before and after as an estimate. The figures cover the cells alone, because the SRAM Liberty files
 give the macros no leakage.
+
+Integration
+===========
+
+``make final`` builds the block's views from the RTL.
+
+=========================  ==================================
+View                       Written to
+=========================  ==================================
+Synthesized netlist        ``build/flow/synth/kodiak_eca.v``
+Routed layout, DEF         ``build/flow/final/kodiak_eca.def``
+Layout, GDS                ``build/flow/final/kodiak_eca.gds``
+=========================  ==================================
+
+Pins by edge
+------------
+
+=======  ====================================================================================
+Edge     Pins
+=======  ====================================================================================
+West     ``s_axis_*`` (M4), in the span between the lane band's macros and the north edge
+East     ``m_axis_*`` (M4), in the span between the lane band's macros and the sample buffer
+North    ``clk`` and ``rst_n`` at the centre (M5), APB with ``pclk`` and ``presetn`` over the
+         west 45%, ``scan_en``, ``scan_in`` and ``scan_out`` over the east 45%
+=======  ====================================================================================
+
+Supply and clock
+----------------
+
+The supply pins are the M9 straps (1.6 um wide, 20 um pitch), and the chip's grid lands on M8 and M9. The drop
+above the M9 straps is the chip's. The block's own static drop at TT is 2.55% on VDD and 1.36% on VSS, against
+the limit of 3%. These figures are estimates, because the SRAM power rests on typical-only models.
+
+The clock latency of ``clk`` is about 310 ps from the pin to the registers, with a skew of 38 ps. Budget the
+chip's ``clk`` tree and the stream interfaces against that latency.
+
+Reset order at power-up
+-----------------------
+
+At power-up, ``presetn`` must be asserted no later than ``rst_n``. When the core leaves reset, it takes a
+configuration from the register block. If the core leaves reset more than about 60 ns before the APB reset
+takes hold, it can adopt a configuration from registers that hold no defined value yet.
+
+At power-up the flops hold unknown values until the internal core reset asserts (the 3rd or 4th rising clk
+edge after ``rst_n`` falls), and the stream ports are undefined until then. From a random start state the
+routed netlist can offer an ``m_axis_tvalid`` beat in clk cycle 2. Ignore both streams until ``rst_n`` has
+been low for 5 clk edges.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Sustained rate
+     - 38.4 cycles a sample at five lanes (37 MS/s against the line rate of 15.36 MS/s). The locked goal of
+       at most 32.5, set for six lanes, is missed and is listed as open.
+   * - ``NONFINITE``
+     - Cannot be raised from the ports. The Gram entries are integers, so every pivot that passes is far too
+       large for the weights to overflow. The path is tested only by the solve unit's own testbench during
+       design, which is not among the project's checks.
 
 Sign-off names
 ==============
