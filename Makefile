@@ -9,7 +9,8 @@ include flow/flow.mk
 include tools/verify.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers
+.PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers vt-mix \
+	clock-report
 
 all: final picture
 
@@ -44,10 +45,23 @@ layout-check: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,constrained \
 		--out $(SIGNOFF_OUT)/layout
 
+# Vt mix at every stage
+vt-mix: $(FINAL_GDS)
+	$(PYTHON) scripts/vt_mix.py $(SYNTH_NETLIST)
+	$(PYTHON) scripts/vt_mix.py $(PLACE_DEF)
+	$(PYTHON) scripts/vt_mix.py $(CTS_DEF)
+	$(PYTHON) scripts/vt_mix.py $(ROUTE_DEF)
+	$(PYTHON) scripts/vt_mix.py $(FINAL_DEF)
+
+# Insertion delay and skew of each clock on the routed design, with its extracted parasitics
+clock-report: $(FINAL_GDS)
+	CLOCK_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	$(call run_clock_report,$(FLOW_RESULTS)/6_final.odb,SS,$(FLOW_LOGS)/clock_report_final_ss.log)
+
 # Whole sign-off, then the project's own checks
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) floorplan-check equiv-layout scan-shift four-state unit-registers
+	$(MAKE) floorplan-check vt-mix clock-report equiv-layout scan-shift four-state unit-registers
 
 # Continuous integration
 ci: model-check cases-check unit-registers bench final early floorplan-check layout-check equiv-layout scan-shift \
