@@ -64,8 +64,9 @@ signoff: $(FINAL_GDS)
 	$(MAKE) floorplan-check vt-mix clock-report equiv-layout scan-shift four-state unit-registers
 
 # Continuous integration
-ci: model-check cases-check unit-registers bench final early floorplan-check layout-check equiv-layout scan-shift \
-	four-state
+# The layout checks run in a second make, which picks the layout's netlist once the flow has written it.
+ci: model-check cases-check unit-registers bench final early floorplan-check layout-check
+	$(MAKE) equiv-layout scan-shift four-state
 
 clean:
 	rm -rf build/*
