@@ -36,7 +36,7 @@ use ideal clocks.
      - not run
      - 14,400
    * - 003 scan enable and clock tree
-     - 2b3b3cf, draft of 0d4814c
+     - RTL of 0d4814c, flow before 43f585a
      - clock tree
      - +2.7
      - 0
@@ -45,7 +45,7 @@ use ideal clocks.
      - n/a
      - 13,970
    * - 004 first routing and power grid
-     - 0d4814c
+     - RTL of 0d4814c, flow before 43f585a
      - GDS
      - +8.2 (global routing)
      - 0
@@ -54,7 +54,7 @@ use ideal clocks.
      - 12, then 0
      - 14,574
    * - 005 first sign-off
-     - 0d4814c
+     - RTL of 0d4814c, flow before 43f585a
      - sign-off (FAIL: ir, clocks, structure, gatesim)
      - +14.3
      - 0
@@ -63,8 +63,17 @@ use ideal clocks.
      - 0
      - 14,574
    * - 006 second sign-off
-     - 0d4814c
+     - RTL of 30b839f, flow of 43f585a
      - sign-off (FAIL: gatesim)
+     - +18.5
+     - 0
+     - +7.1 (FF)
+     - none
+     - 0
+     - 14,501
+   * - 007 sign-off of the frozen RTL
+     - 30b839f (RTL), 92eb872 (bench), a075322 (flow)
+     - sign-off (OPEN: goals)
      - +18.5
      - 0
      - +7.1 (FF)
