@@ -27,7 +27,7 @@ Figures are from run 007 (RTL 30b839f, testbench 92eb872, flow a075322) unless t
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | sign-off |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 | Cells | about 82,000 | 82,559 synthesized, 94,311 placed | sign-off size, placement |
-| Outline | 3:2 at 66% starting utilization | die and core 207.36 x 138.24 um (28,665 um2), 66.1% | run 002, floorplan check |
+| Outline | 3:2 at 66% starting utilization | die and core 207.36 x 138.24 um (28,665 um2); 12,275 um2 of synthesized cells and 6,554 um2 of macros fill 65.7% | synthesis, floorplan check |
 | SLVT share, every stage | at most 28% | 8.2% synthesis to 9.7% final | `make vt-mix` |
 | Scan chains | at most 500 flops | 40 chains, longest 481 | floorplan check, scan shift |
 | Solve latency | at most 12,000 cycles | 4,392 cycles | bench |
