@@ -87,19 +87,12 @@ $(eval $(call content_stamp,cts,$(STAMPS)/place.sha256 $(FLOW_SOURCE)/cts.tcl,))
 $(eval $(call content_stamp,route,$(STAMPS)/cts.sha256,))
 $(eval $(call content_stamp,final,$(STAMPS)/route.sha256 $(FLOW_SOURCE)/final.tcl,))
 
-# Cell count by threshold voltage
-# count_vt: $(1) netlist; fails where SLVT is over 28% of the cells
-define count_vt
-	grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) ' $(1) | awk '{ n[$$1 ~ /_SL$$/ ? "SLVT" : $$1 ~ /_L$$/ ? "LVT" : "RVT"]++; t++ } \
-		END { for (v in n) printf "vt: %-4s %7d cells %5.1f%%\n", v, n[v], 100 * n[v] / t; exit (100 * n["SLVT"] > 28 * t) }'
-endef
-
 # Synthesis
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@echo "synth: $(words $(RTL_FILES)) RTL files, constraints $(FLOW_SDC)"
 	mkdir -p $(FLOW_LOGS)
 	$(call run_synthesis,$(SYNTH_NETLIST),$(SYNTH_CONSTRAINTS),$(FLOW_LOGS)/synth.log)
-	$(call count_vt,$(SYNTH_NETLIST))
+	$(PYTHON) scripts/vt_mix.py $(SYNTH_NETLIST)
 
 # Floorplan, macros, taps and power grid
 # The macros are placed from the floorplan's own DEF, so the first step runs alone.
