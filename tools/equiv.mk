@@ -28,13 +28,9 @@ EQUIV_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_J
 EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 EQUIV_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_MACRO_LIBS = $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,$(EQUIV_LIB_DIR)/$(macro).lib)
-EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,\
-	$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-	$(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# Libraries as the flow reads them (flow/flow.mk)
+EQUIV_MACRO_LIBS = $(MACRO_LIBS)
+EQUIV_CELL_LIBS = $(SLOW_CELL_LIBS)
 
 # Reference libraries
 # The RTL needs only the clock gate's library and the macros, which stay black boxes. A netlist taken as the
