@@ -528,8 +528,9 @@ Die area (um2)                                        about 28,000  28,665
 Hold buffers after routing                            about 6,800   about 6,650
 ====================================================  ============  ================
 
-The die is sized from the synthesized netlist at 66% starting utilization of cells and macros (66.1% in the
-first placement). The cell area after routing includes the hold buffers and the clock tree. It is larger than
+The die is sized from the synthesized netlist at 66% starting utilization of cells and macros. The netlist of
+run 007 holds 12,275 um2 of cells and 6,554 um2 of macros, which fill 65.7% of the die once its sides are
+rounded up to the placement grid. The cell area after routing includes the hold buffers and the clock tree. It is larger than
 the plan's because the solve unit is about three times the plan's share of cells.
 
 Regions
