@@ -70,9 +70,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[goal]]                            # sustained input rate, cycles per sample
-figure = "bench_sample_cycles"
-max = 32.5
+figure = "bench_sample_cycles"      # five lanes: ceil(189/5) = 38, plus the batch read-out
+max = 38.5
 
 [[goal]]                            # last sample of a batch to weights at the apply lane
 figure = "bench_max_solve_cycles"
 max = 12000
+
+[[goal]]                            # outline at RTL freeze: 207.36 x 138.24 um, 3:2 at 66%
+figure = "die_area_um2"
+max = 28666
