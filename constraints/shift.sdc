@@ -1,131 +1,23 @@
 # Scan shift mode
 
-# Clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
-set_clock_uncertainty -setup 21 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-
-# Propagate the clocks once the tree is built
-# The flow reads this file again after clock tree synthesis, and create_clock has then made the clocks ideal again.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
+# Read the shared clocks for this mode
+set timing_mode shift
+source constraints/clocks.sdc
 
 # Hold scan_en high, because in shift every clock gate passes the clock and every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
-# Derate cells and nets for on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# Read the shared derates, port drivers and port budgets
+source constraints/derates.sdc
+source constraints/boundary.sdc
+source constraints/stream_ports.sdc
+source constraints/apb_ports.sdc
+source constraints/scan_ports.sdc
 
-# Derate the SRAM macros by 10%, because the kit gives them a typical view only
-foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram_256x128} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-}
-
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
-# Count port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
-
-# Give every port half the shift period
-set half_period [expr {[get_property [get_clocks clk] period] / 2}]
-
-# Input stream
-set input_stream [get_ports {s_axis_tdata[*] s_axis_tvalid}]
-set_input_delay {*}$core_outside -max $half_period $input_stream
-set_input_delay {*}$core_outside -min 0 $input_stream
-set_output_delay {*}$core_outside -max $half_period [get_ports s_axis_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
-
-# Output stream
-set output_stream [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay {*}$core_outside -max $half_period [get_ports m_axis_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$core_outside -max $half_period $output_stream
-set_output_delay {*}$core_outside -min 0 $output_stream
-
-# APB
-set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set apb_outputs [get_ports {prdata[*] pready pslverr}]
-set_input_delay {*}$apb_outside -max $half_period $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$apb_outside -max $half_period $apb_outputs
-set_output_delay {*}$apb_outside -min 0 $apb_outputs
-
-# Scan, half the period of the chain's own clock
-# Chains never mix clocks, so each scan port is timed against the clock of the registers it reaches. A port that
-# reaches no register, before the chains are stitched, is timed against clk.
-proc scan_chain_clock {port apb_registers} {
-    if {[get_property $port direction] eq "input"} {
-        set registers [get_fanout -from $port -flat -endpoints_only -only_cells]
-    } else {
-        set registers [get_fanin -to $port -flat -startpoints_only -only_cells]
-    }
-    foreach register $registers {
-        if {[dict exists $apb_registers [get_full_name $register]]} {
-            return pclk
-        }
-    }
-    return clk
-}
-
-set apb_registers [dict create]
-foreach register [all_registers -clock pclk] {
-    dict set apb_registers [get_full_name $register] 1
-}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
-    set clock [scan_chain_clock $port $apb_registers]
-    set outside [expr {$clock eq "pclk" ? $apb_outside : $core_outside}]
-    set half [expr {[get_property [get_clocks $clock] period] / 2}]
-    if {[get_property $port direction] eq "input"} {
-        set_input_delay {*}$outside -max $half $port
-        set_input_delay {*}$outside -min 0 $port
-    } else {
-        set_output_delay {*}$outside -max $half $port
-        set_output_delay {*}$outside -min 0 $port
-    }
-}
-
-# Scan enable
-set_input_delay {*}$core_outside -max $half_period [get_ports scan_en]
+# Time scan_en against clk at half the shift period
+set scan_en_half [expr {[get_property [get_clocks clk] period] / 2}]
+set_input_delay {*}$core_outside -max $scan_en_half [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# Asynchronous resets
-# rst_n and presetn are asynchronous at the pins and reach only the first stage of their reset synchronizers. Each
-# gets a zero input delay so that the timer starts a path there, and that path is bounded to one clk period with no
-# hold check.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
-set reset_ports [get_ports {rst_n presetn}]
-set_max_delay 709 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
-
-# Crossings between clk and pclk
-# Every crossing is bounded to one clk period and has no hold check. The clocks are not declared asynchronous,
-# because that would remove the bound.
-
-# Bound the handshake bits into the first stage of their two-flop synchronizers
-set first_stages [get_pins *first_stage*/D]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to $first_stages
-set_false_path -hold -from [get_clocks pclk] -to $first_stages
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to $first_stages
-set_false_path -hold -from [get_clocks clk] -to $first_stages
-
-# Bound the configuration snapshot into PENDING, since the snapshot stays unchanged while its request is up
-set snapshot [get_cells *u_config*snapshot_*]
-set_max_delay 709 -ignore_clock_latency -from $snapshot -to [get_clocks clk]
-set_false_path -hold -from $snapshot -to [get_clocks clk]
-
-# Bound the status message into the register block, since the message stays unchanged while its request is up
-set message [get_cells *u_status*message_*]
-set_max_delay 709 -ignore_clock_latency -from $message -to [get_clocks pclk]
-set_false_path -hold -from $message -to [get_clocks pclk]
+# Read the shared reset and crossing bounds
+source constraints/crossings.sdc

@@ -16,6 +16,8 @@ STAMPS = $(FLOW_WORK)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 RTL_PARAMETERS ?=
 FLOW_SDC ?= constraints/flow.sdc
+# Synthesis copies the files that FLOW_SDC sources into its own copy, so every constraint file counts for its stamp
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard constraints/*.sdc))
 STARTING_UTILIZATION = $(shell sed -n 's/^export STARTING_UTILIZATION = //p' $(FLOW_CONFIG))
 
 # Kit views
@@ -80,7 +82,7 @@ $(STAMPS)/$(1).sha256: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl,$(RTL_PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_CELL_LIBS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl,$(RTL_PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_CELL_LIBS)))
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS) $(FLOW_CONFIG) $(addprefix $(FLOW_SOURCE)/,floorplan.py scan.tcl pdn.tcl),$(LAYOUT_OVERRIDES)))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.sha256 $(FLOW_CONFIG) $(addprefix $(FLOW_SOURCE)/,io.tcl scan.tcl),))
 $(eval $(call content_stamp,cts,$(STAMPS)/place.sha256 $(FLOW_SOURCE)/cts.tcl,))
