@@ -38,9 +38,41 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) -unit_per_file -ignore_assertions {*}$parameters {*}$::env(SYNTH_RTL)
 link_design $::env(SYNTH_TOP)
 
-# Read the constraints
+# Gather the constraints into one file
+# Each file that the constraints source by a path in the project is copied in at its source line. The copy
+# beside the netlist then stands alone wherever layout reads it, and a missing file stops synthesis here, where
+# the SDC reader would only warn. Sources by an absolute path, such as sign-off's helper, stay as they are.
+proc inline_constraints {file} {
+    set channel [open $file r]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set text ""
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[regexp {^\s*source\s+([^\s\[\]\$\{\}\"]+)\s*$} $line -> path]
+                && [file pathtype $path] eq "relative"} {
+            append text "# Inlined from $path\n" [inline_constraints $path]
+        } elseif {[regexp {^\s*source\s+(\S+)\s*$} $line -> path] && [file pathtype $path] eq "absolute"} {
+            append text $line "\n"
+        } elseif {[regexp {^\s*source\M} $line]} {
+            error "synthesis: $file:$number: only a plain path can be sourced: $line"
+        } else {
+            append text $line "\n"
+        }
+    }
+    return $text
+}
+
 set constraints_file $::env(SYNTH_SDC)
-read_sdc -read_dir /opt/signoff $constraints_file
+set constraints [inline_constraints $constraints_file]
+set copy [open $output_sdc w]
+puts -nonewline $copy $constraints
+close $copy
+puts "synthesis: constraints $constraints_file gathered into $output_sdc"
+
+# Read the gathered copy, so that synthesis and layout time the same text
+read_sdc -read_dir /opt/signoff $output_sdc
 
 # Build the netlist
 synthesize -effort $::env(SYNTH_EFFORT)
@@ -49,12 +81,6 @@ report_design_area
 report_checks -path_count 5 -group_path_count 5
 report_cell_usage -flat
 
-# Write the netlist and the constraints that go with it
+# Write the netlist
 write_netlist $output_netlist
-set source [open $constraints_file r]
-set text [read $source]
-close $source
-set copy [open $output_sdc w]
-puts -nonewline $copy $text
-close $copy
 puts "synthesis: done"
