@@ -56,3 +56,12 @@ define run_clock_report
 	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	grep -E '^clock_report:|^Clock |Latency|Skew|skew' $(3) | head -30
 endef
+
+# Hand-off views
+# Each view script runs in a session of its own, on 4 threads.
+VIEWS_THREADS ?= 4
+# run_views_script: $(1) script, $(2) environment settings, $(3) log
+define run_views_script
+	env $(2) $(LAYPNR) -threads $(VIEWS_THREADS) -exit $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	grep -E '^views:' $(3)
+endef
