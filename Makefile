@@ -7,10 +7,11 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tools/verify.mk
+include flow/views.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers vt-mix \
-	clock-report
+	clock-report hold-classes worst-paths
 
 all: final picture
 
@@ -54,18 +55,49 @@ vt-mix: $(FINAL_GDS)
 	$(PYTHON) scripts/vt_mix.py $(FINAL_DEF)
 
 # Insertion delay and skew of each clock on the routed design, with its extracted parasitics
+# Each corner is timed in a session of its own, since latencies mix when several corners are loaded.
 clock-report: $(FINAL_GDS)
-	CLOCK_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	CLOCK_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) CLOCK_REPORT_TABLE=$(abspath $(FLOW_LOGS)/clock_report_final_ss.tsv) \
 	$(call run_clock_report,$(FLOW_RESULTS)/6_final.odb,SS,$(FLOW_LOGS)/clock_report_final_ss.log)
+	CLOCK_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) CLOCK_REPORT_TABLE=$(abspath $(FLOW_LOGS)/clock_report_final_tt.tsv) \
+	$(call run_clock_report,$(FLOW_RESULTS)/6_final.odb,TT,$(FLOW_LOGS)/clock_report_final_tt.log)
+	CLOCK_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) CLOCK_REPORT_TABLE=$(abspath $(FLOW_LOGS)/clock_report_final_ff.tsv) \
+	$(call run_clock_report,$(FLOW_RESULTS)/6_final.odb,FF,$(FLOW_LOGS)/clock_report_final_ff.log)
+	$(PYTHON) scripts/clock_summary.py --def $(FINAL_DEF) $(foreach corner,ss tt ff,$(FLOW_LOGS)/clock_report_final_$(corner).tsv) \
+		> $(FLOW_WORK)/clock_report.txt.new
+	mv $(FLOW_WORK)/clock_report.txt.new $(FLOW_WORK)/clock_report.txt
+	cat $(FLOW_WORK)/clock_report.txt
+
+# Hold buffers of the routed design by the endpoints they serve
+hold-classes: $(FINAL_GDS)
+	mkdir -p build/analysis
+	$(PYTHON) scripts/hold_classes.py $(FINAL_DEF) --out build/analysis/hold_classes.tsv
+
+# Worst setup paths at SS and hold paths at FF of the whole sign-off, with their detail from the routed design
+WORST_PATHS_WORK = build/analysis/worst_paths
+# worst_path_detail: $(1) mode, $(2) corner, $(3) max or min
+worst_path_detail = $(call run_layout,run,RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=worst_paths \
+	WORST_PATHS_MODE=$(1) WORST_PATHS_CORNER=$(2) WORST_PATHS_LIST=$(abspath $(WORST_PATHS_WORK)/$(1)_$(2)_$(3).tsv) \
+	WORST_PATHS_REPORT=$(abspath $(WORST_PATHS_WORK)/$(1)_$(2)_$(3).rpt) \
+	WORST_PATHS_DESIGN=$(abspath $(FLOW_RESULTS)/6_final.odb) WORST_PATHS_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef),\
+	$(WORST_PATHS_WORK)/$(1)_$(2)_$(3).log)
+
+worst-paths: $(FINAL_GDS)
+	$(PYTHON) scripts/worst_paths.py select --timing $(SIGNOFF_OUT)/full/timing --work $(WORST_PATHS_WORK)
+	$(call worst_path_detail,func,SS,max)
+	$(call worst_path_detail,func,FF,min)
+	$(call worst_path_detail,shift,FF,min)
+	$(PYTHON) scripts/worst_paths.py excerpt --timing $(SIGNOFF_OUT)/full/timing --work $(WORST_PATHS_WORK) \
+		--out $(FLOW_WORK)/worst_paths.txt
 
 # Whole sign-off, then the project's own checks
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) floorplan-check vt-mix clock-report equiv-layout scan-shift four-state unit-registers
+	$(MAKE) floorplan-check vt-mix clock-report equiv-layout scan-shift four-state unit-registers unit-solve
 
 # Continuous integration
 # The layout checks run in a second make, which picks the layout's netlist once the flow has written it.
-ci: model-check cases-check unit-registers bench final early floorplan-check layout-check
+ci: model-check cases-check unit-registers unit-solve bench final early floorplan-check layout-check
 	$(MAKE) equiv-layout scan-shift four-state
 
 clean:
@@ -95,3 +127,26 @@ unit-registers:
 		done; \
 	done
 	@echo "registers: all runs passed"
+
+# Solve unit, tested alone against the model
+# The cases are written from the model at each run into the build folder.
+SOLVE_BENCH_FILES = tb/solve_unit_tb.sv rtl/solve_unit.sv rtl/solve_loader.sv rtl/solve_pivot.sv rtl/matrix_bank.sv \
+	rtl/row_file.sv rtl/fp32_add.sv rtl/fp32_multiply.sv rtl/fp32_reciprocal.sv rtl/fp32_sqrt.sv rtl/int48_to_fp32.sv \
+	rtl/weight_convert.sv rtl/sram_256x64.sv rtl/clock_gate.sv tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
+SOLVE_SEEDS = 1 2
+
+.PHONY: unit-solve
+unit-solve:
+	@rm -rf build/unit/solve && mkdir -p build/unit/solve
+	@$(PYTHON) tests/solve_unit/generate_cases.py --out build/unit/solve || { echo "solve: FAIL"; exit 1; }
+	@echo "solve: building the bench"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module solve_unit_tb \
+		-Mdir build/unit/solve/obj $(SOLVE_BENCH_FILES) > build/unit/solve/build.log 2>&1 || \
+		{ grep -m 10 '%Error' build/unit/solve/build.log; echo "solve: FAIL"; exit 1; }
+	@for seed in $(SOLVE_SEEDS); do \
+		log=build/unit/solve/seed$$seed.log; \
+		build/unit/solve/obj/Vsolve_unit_tb +cases=build/unit/solve +seed=$$seed > $$log 2>&1; \
+		grep -E '^(solve|ERROR|BENCH)' $$log; \
+		if ! grep -q '^BENCH PASS' $$log || grep -qE 'BENCH FAIL|%Error' $$log; then echo "solve: FAIL"; exit 1; fi; \
+	done
+	@echo "solve: all cases passed"
