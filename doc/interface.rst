@@ -149,7 +149,7 @@ Crossing                                                               Time
 =====================================================================  ====================================
 APB write to PENDING, handshake idle                                   at most 1 pclk plus 4 clk
 APB write to PENDING, transfer in flight                               at most 8 pclk plus 12 clk
-End of core reset to ``config_valid``                                  at least 64 clk, at most 76 clk
+End of core reset to ``config_valid``                                  at least 66 clk, at most 76 clk
                                                                        plus 12 pclk
 Status event to the registers, handshake idle                          at most 2 clk plus 4 pclk
 Status event to the registers, message in flight                       at most 10 clk plus 12 pclk
@@ -253,13 +253,34 @@ takes its first sample once both have ended and the defaults have reached PENDIN
 First access after a reset
 --------------------------
 
-After a core reset, ``s_axis_tready`` stays 0 until the core holds a configuration (``config_valid``), which
-takes at least 64 clk and at most 76 clk plus 12 pclk cycles after the internal reset ends when the register
-block is out of reset. The wait of at least 64 cycles lets any message that the reset cut off settle.
-``s_axis_tready`` rises one clk cycle after ``config_valid``. The core's units leave reset two clk cycles after
-the port registers, well before that. A beat offered in the first cycle after the reset waits and is accepted as sample 0 when
-``s_axis_tready`` rises. The first output beat comes from batch 0. APB accesses are not affected by a core
-reset, and a write during one completes at once.
+The table gives the first cycle in which each port can act once a reset ends. A reset ends when its internal
+reset does (Kodiak-ECA specification, Resets), at the 5th or 6th rising edge of its clock after the pin rises.
+
+=================  ===========================  ===========================  ===========================
+Port               ``rst_n`` alone              ``presetn`` alone            Both
+=================  ===========================  ===========================  ===========================
+``pready``         1 throughout                 1 from the edge that ends    1 from the edge that ends
+                                                the APB reset                the APB reset
+``s_axis_tready``  1 from the 67th clk edge     Unaffected                   1 from the 67th clk edge
+                   after the core reset ends,                                after the core reset ends,
+                   at the earliest                                           at the earliest
+``m_axis_tvalid``  With the first output of     Unaffected                   With the first output of
+                   batch 0                                                   batch 0
+=================  ===========================  ===========================  ===========================
+
+After a core reset, ``s_axis_tready`` stays 0 until the core holds a configuration (``config_valid``). So that
+any message that the reset cut off can settle, the core takes no configuration at the first 65 rising clk edges
+after the internal reset ends. A transfer that reaches the core before then is dropped, and the core then asks
+the register block again. A transfer that arrives later is taken at the next edge. ``config_valid`` therefore
+rises at the 66th edge after the reset ends when a transfer, from a write or from the end of an APB reset,
+arrives just in time. Otherwise it rises later, within 76 clk plus 12 pclk cycles when the register block is
+out of reset. ``s_axis_tready`` rises one clk cycle after ``config_valid``, at the 67th edge after the reset
+ends at the earliest, which is the 72nd or 73rd rising clk edge after ``rst_n`` rises. The core's units leave
+reset two clk cycles after the stream ports, well before that.
+
+A beat offered in the first cycle after the reset waits and is accepted as sample 0 when ``s_axis_tready``
+rises. The first output beat comes from batch 0. APB accesses are not affected by a core reset, and a write
+during one completes at once.
 
 After an APB reset, ``pready`` rises when the internal reset ends, and the first access completes in its
 access phase with no wait state. It reads the defaults, or the first status event that has arrived since.

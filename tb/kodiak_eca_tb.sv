@@ -42,6 +42,15 @@ module kodiak_eca_tb;
   localparam int LATE_WRITE = 384;
   localparam int LATE_MARGIN = 64;
   localparam int LATE_RESET = 379;
+  localparam int RESET_HOLD_EDGE = 3;
+  localparam int RESET_END_EDGE = 5;
+  localparam int CONFIG_MIN_CLK = 66;
+  localparam int CONFIG_MAX_CLK = 76;
+  localparam int CONFIG_MAX_PCLK = 12;
+  localparam real PCLK_JITTER = 0.3;
+  localparam int COUNT_TARGET = 64;
+  localparam int SETTLE_TRIALS = 16;
+  localparam real ALIGN_WINDOW = 0.15;
 
   // Ports
   logic clk = 1'b0;
@@ -119,6 +128,19 @@ module kodiak_eca_tb;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
   longint last_progress = 0;
+  realtime clk_edge_time = 0;
+
+  // Internal resets as the pins imply
+  bit core_reset_held = 1'b0;
+  bit apb_reset_known = 1'b0;
+  bit apb_reset_held = 1'b0;
+  longint core_release_cycle = -1;
+  realtime core_release_time = 0;
+  bit ready_awaited = 1'b0;
+  bit ready_bound_applies = 1'b0;
+  int ready_delay = -1;
+  int ready_delay_min = -1;
+  int ready_delay_max = -1;
 
   // Input stream
   int in_next = 0;
@@ -276,11 +298,14 @@ module kodiak_eca_tb;
     end
   end
 
-  // Core clock process: handshakes at the edge, drive at a quarter period, sample at three quarters
+  // Core clock process: handshakes at the rising edge, then drive and sample at the falling edge
+  // The outputs are registered and none follows an input in the same cycle, so one time step serves both, which
+  // saves a third of the simulation time.
   initial begin
     wait (started);
     forever begin
       @(posedge clk);
+      clk_edge_time = $realtime;
       cycle++;
       if (rst_n) begin
         core_high_edges++;
@@ -290,6 +315,7 @@ module kodiak_eca_tb;
         core_high_edges = 0;
       end
       if (core_low_edges >= 5) core_reset_acted = 1'b1;
+      follow_core_reset();
 
       // Judge no handshake before the first reset has reached the ports, since the state is random until then
       if (core_reset_acted && s_axis_tvalid && in_ready_sampled) input_accepted();
@@ -300,15 +326,52 @@ module kodiak_eca_tb;
         last_progress = cycle;
       end
 
-      #(clk_period * 0.25);
+      #(clk_period * 0.5);
       drive_core_reset();
       drive_input();
       drive_output_ready();
-
-      #(clk_period * 0.5);
       sample_core_ports();
     end
   end
+
+  // Follow the internal core reset
+  // rst_n changes between edges, so the synchronizer takes it at the next edge. The reset then holds from exactly
+  // the 3rd edge after the fall and ends at exactly the 5th edge after the rise.
+  task automatic follow_core_reset();
+    if (!rst_n && core_low_edges == RESET_HOLD_EDGE) begin
+      core_reset_held = 1'b1;
+      ready_awaited = 1'b0;
+    end
+    if (rst_n && core_high_edges == RESET_END_EDGE && core_reset_held) begin
+      core_reset_held = 1'b0;
+      core_release_cycle = cycle;
+      core_release_time = $realtime;
+      ready_awaited = 1'b1;
+      ready_bound_applies = apb_reset_known && !apb_reset_held;
+    end
+  endtask
+
+  // Check the wait for a configuration after a core reset
+  // s_axis_tready rises one cycle after config_valid, which comes at least CONFIG_MIN_CLK cycles after the reset
+  // ends. With the register block out of reset it comes at most CONFIG_MAX_CLK clk plus CONFIG_MAX_PCLK pclk
+  // cycles after, and the input FIFO is empty then.
+  task automatic check_ready_wait();
+    int delay = int'(cycle - core_release_cycle);
+    real limit = (CONFIG_MAX_CLK + 1) * clk_period + CONFIG_MAX_PCLK * 2.0 * (PCLK_HALF + PCLK_JITTER);
+    if (apb_reset_held) ready_bound_applies = 1'b0;
+    if (s_axis_tready === 1'b1) begin
+      ready_awaited = 1'b0;
+      ready_delay = delay;
+      $display("s_axis_tready rose %0d clk cycles after the core reset ended", delay);
+      if (delay <= CONFIG_MIN_CLK) fail($sformatf("s_axis_tready rose %0d clk cycles after the core reset ended",
+                                                  delay));
+      if (ready_delay_min < 0 || delay < ready_delay_min) ready_delay_min = delay;
+      if (delay > ready_delay_max) ready_delay_max = delay;
+    end else if (ready_bound_applies && $realtime - core_release_time > limit) begin
+      ready_awaited = 1'b0;
+      fail($sformatf("s_axis_tready still low %0.1f ns after the core reset ended", $realtime - core_release_time));
+    end
+  endtask
 
   task automatic drive_core_reset();
     if (core_reset_request > 0) begin
@@ -428,12 +491,13 @@ module kodiak_eca_tb;
         fail("m_axis_tdata or m_axis_tlast changed while the beat waited");
     end
 
-    // Check the ports while the core is in reset
-    core_in_reset = (!rst_n && core_low_edges >= 5) || (rst_n && core_high_edges <= 4);
+    // Check the ports while the core is in reset, at power-up only once the state is no longer random
+    core_in_reset = core_reset_held && core_reset_acted;
     if (core_in_reset && s_axis_tready !== 1'b0) fail("s_axis_tready high while the core is in reset");
     if (core_in_reset && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the core is in reset");
     if (cycle > 12 && (m_axis_tvalid === 1'bx || s_axis_tready === 1'bx)) fail("unknown stream handshake");
     if (m_axis_tvalid === 1'b1 && ^m_axis_tdata === 1'bx) fail("unknown m_axis_tdata in a valid beat");
+    if (ready_awaited) check_ready_wait();
 
     in_ready_sampled = s_axis_tready;
     out_valid_sampled = m_axis_tvalid;
@@ -467,6 +531,13 @@ module kodiak_eca_tb;
         apb_high_edges = 0;
       end
 
+      // Follow the internal APB reset, which takes presetn at the next edge like the core's
+      if (!presetn && apb_low_edges == RESET_HOLD_EDGE) begin
+        apb_reset_known = 1'b1;
+        apb_reset_held = 1'b1;
+      end
+      if (presetn && apb_high_edges == RESET_END_EDGE) apb_reset_held = 1'b0;
+
       #(APB_DRIVE);
       if (apb_reset_request > 0) begin
         if (presetn) apb_reset_fall_time = $realtime;
@@ -488,13 +559,16 @@ module kodiak_eca_tb;
   endfunction
 
   task automatic sample_apb_ports();
-    bit apb_in_reset = (!presetn && apb_low_edges >= 5) || (presetn && apb_high_edges <= 4 && pclk_cycle > 8);
-    bit apb_running = presetn && apb_high_edges >= 7;
     bit access = psel && penable;
-    if (pclk_cycle <= 8) return;
+    if (!apb_reset_known) return;
     if (pready === 1'bx || pslverr === 1'bx) fail("unknown pready or pslverr");
-    if (apb_in_reset && pready !== 1'b0) fail("pready high while the register block is in reset");
-    if (apb_running && pready !== 1'b1) fail("pready low outside reset");
+    if (apb_reset_held && pready !== 1'b0) begin
+      fail($sformatf("pready high while the register block is in reset (presetn high for %0d edges)",
+                     apb_high_edges));
+    end
+    if (!apb_reset_held && pready !== 1'b1) begin
+      fail($sformatf("pready low outside reset (presetn high for %0d edges)", apb_high_edges));
+    end
     if (pready && pslverr !== (access && !mapped(paddr))) begin
       fail($sformatf("pslverr %0d at address %03h (access %0d)", pslverr, paddr, access));
     end
@@ -696,7 +770,7 @@ module kodiak_eca_tb;
   task automatic feed_segment(input int segment, input bit first_released);
     int epoch = core_epoch;
     int first = segment_first[segment] + (first_released ? 1 : 0);
-    for (int b = first; b < segment_first[segment] + segment_size[segment]; b++) begin
+    for (int b = first; b < segment_first[segment] + segment_size[segment] && b * BATCH < in_end; b++) begin
       wait (in_next >= b * BATCH || core_epoch != epoch);
       if (core_epoch != epoch) return;
       if (auto_config) configure_for(b);
@@ -707,6 +781,24 @@ module kodiak_eca_tb;
 
   task automatic wait_segment_done();
     wait (out_next >= out_end && event_batch >= event_end);
+  endtask
+
+  // Cut the running segment short after a number of batches
+  task automatic limit_segment(input int batches);
+    in_end = in_next + batches * BATCH;
+    out_end = in_end;
+    event_end = event_batch + batches;
+  endtask
+
+  // Forget the timing of a segment's batches before the segment runs again
+  task automatic forget_segment(input int segment);
+    for (int b = segment_first[segment]; b < segment_first[segment] + segment_size[segment]; b++) begin
+      first_in_cycle[b] = -1;
+      last_in_cycle[b] = -1;
+      first_valid_cycle[b] = -1;
+      first_valid_tight[b] = 1'b0;
+      solve_register[b] = -1;
+    end
   endtask
 
   // Status events
@@ -959,6 +1051,55 @@ module kodiak_eca_tb;
     end
   endtask
 
+  // Wait for a pclk edge shortly after a clk edge
+  // Trials that start at the same phase of the two clocks differ only in their own offsets. Periods that keep the
+  // phase outside the window hardly move it, so the wait then gives up after 64 pclk cycles.
+  task automatic align_clocks();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      @(posedge pclk);
+      if ($realtime - clk_edge_time < ALIGN_WINDOW * clk_period) break;
+    end
+  endtask
+
+  // Sweep the end of a core reset over the arrival of a configuration transfer
+  // Each trial ends the reset one clk cycle later against the same pclk edges, so the transfer from a DIAG_LOAD
+  // write, or from the end of an overlapping APB reset, reaches the core one clk cycle earlier in relation to the
+  // end of the reset. The sweep spans the first cycle in which the core may take a configuration, so
+  // s_axis_tready must rise exactly CONFIG_MIN_CLK + 1 cycles after the reset in at least one trial.
+  task automatic sweep_settle(input bit apb_reset_too, input int core_delay, input int transfer_delay);
+    int shortest = -1;
+    $display("core reset end swept over %0s, %0d trials", apb_reset_too ? "an APB reset" : "a DIAG_LOAD write",
+             SETTLE_TRIALS);
+    for (int trial = 0; trial < SETTLE_TRIALS; trial++) begin
+      pclk_wait(CONFIG_MARGIN);
+      align_clocks();
+      fork
+        begin
+          clk_wait(core_delay + trial);
+          reset_core(16, -1, 1'b0);
+        end
+        begin
+          pclk_wait(transfer_delay);
+          if (apb_reset_too) begin
+            reset_apb(4);
+            model_apb_reset();
+            apb_idle_time = -1.0;
+          end else begin
+            apb_write(DIAG_LOAD_ADDRESS, shadow_load);
+          end
+        end
+      join
+      wait (core_high_edges > RESET_END_EDGE);
+      wait (!ready_awaited);
+      if (shortest < 0 || ready_delay < shortest) shortest = ready_delay;
+    end
+    $display("shortest wait for a configuration: %0d clk cycles", shortest);
+    if (shortest > CONFIG_MIN_CLK + 1) begin
+      fail($sformatf("no trial took a configuration in the first cycle allowed (shortest wait %0d clk cycles)",
+                     shortest));
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] read_data;
     int emitted;
@@ -983,6 +1124,11 @@ module kodiak_eca_tb;
       end
     join
     clk_wait(8);
+
+    // Take a configuration in the first cycle allowed after a core reset alone and after both resets
+    // The delays put the transfer into that cycle in trial 7, and into the two cycles before it in trials 8 and 9.
+    sweep_settle(1'b0, 7, 3);
+    sweep_settle(1'b1, 49, 0);
 
     // Stream the first segment, loading DIAG_LOAD for its second batch in mid-batch
     auto_config = 1'b0;
@@ -1310,6 +1456,20 @@ module kodiak_eca_tb;
     $display("clears within a cycle of the arrival: flag kept %0d times, cleared %0d times", kept, cleared);
     tracking = 1'b1;
     wait_segment_done();
+
+    // Run the segment again after core resets, which keep BATCH_COUNT, until the count reaches COUNT_TARGET
+    while (expected_count < COUNT_TARGET) begin
+      int batches = COUNT_TARGET - expected_count;
+      if (batches > segment_size[0]) batches = segment_size[0];
+      pause_tracking();
+      forget_segment(0);
+      $display("core reset, then %0d batches again from BATCH_COUNT %0d", batches, expected_count);
+      reset_core(16, 0, 1'b0);
+      limit_segment(batches);
+      tracking = 1'b1;
+      feed_segment(0, 1'b0);
+      wait_segment_done();
+    end
   endtask
 
   // Entry
@@ -1360,6 +1520,10 @@ module kodiak_eca_tb;
                                                            expected_count));
     apb_release();
     if (m_axis_tvalid) fail("m_axis_tvalid high after the last expected output");
+    if (ready_delay_min >= 0) begin
+      $display("s_axis_tready rose %0d to %0d clk cycles after the core resets ended", ready_delay_min,
+               ready_delay_max);
+    end
     $display("FIGURE solve_cycles %0d", max_solve);
     $display("%0d samples in, %0d samples out, %0d clk cycles", accepted_total, emitted_total, cycle);
     if (errors == 0) $display("BENCH PASS");
