@@ -65,3 +65,10 @@ define run_views_script
 	env $(2) $(LAYPNR) -threads $(VIEWS_THREADS) -exit $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 	grep -E '^views:' $(3)
 endef
+
+# Leakage recovery ECO and its timing checks on a layout database
+ECO_THREADS ?= 4
+# run_eco_script: $(1) script, $(2) environment settings, $(3) log
+define run_eco_script
+env $(2) $(LAYPNR) -threads $(ECO_THREADS) -exit $(1) > $(3) 2>&1 && grep -E '^eco:' $(3) || { grep -E '^eco:|Error' $(3) | tail -30; exit 1; }
+endef

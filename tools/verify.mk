@@ -11,7 +11,7 @@ VERIFY_MACRO_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile
 KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 CELL_MODELS = $(VERIFY_WORK)/cells/asap7_cells.v
 
-.PHONY: scan-shift four-state four-state-rtl four-state-synth
+.PHONY: scan-shift four-state four-state-rtl four-state-synth four-state-layout
 
 # Cell models of every threshold
 # The kit models the RVT cells only, and the other thresholds are renamed copies. Each flop's output gets
@@ -56,5 +56,13 @@ four-state-synth: $(EQUIV_SYNTH_NETLIST) $(CELL_MODELS) $(PROJECT_ROOT)/tb/four_
 	@cd $(PROJECT_ROOT) && $(POPPY) sim -nospecify --top four_state_tb tb/four_state_tb.sv $(EQUIV_SYNTH_NETLIST) \
 		$(CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/synth.log 2>&1; \
 		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/synth.log; exit $$status
+
+# Four-state run of the layout netlist, which has the scan chains and the ECO's cells
+four-state-layout: $(VERIFY_LAYOUT_NETLIST) $(CELL_MODELS) $(PROJECT_ROOT)/tb/four_state_tb.sv
+	@echo "four-state-layout: $(VERIFY_LAYOUT_NETLIST) from X"
+	@mkdir -p $(VERIFY_WORK)/four-state
+	@cd $(PROJECT_ROOT) && $(POPPY) sim -nospecify --top four_state_tb tb/four_state_tb.sv $(VERIFY_LAYOUT_NETLIST) \
+		$(CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/layout.log 2>&1; \
+		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/layout.log; exit $$status
 
 .DEFAULT_GOAL := $(verify_default_goal)
