@@ -3,15 +3,18 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kodiak_eca.toml
+LEAKAGE_CONFIG = signoff/kodiak_eca_leakage.toml
+SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tools/verify.mk
 include flow/views.mk
+include flow/eco.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers vt-mix \
-	clock-report hold-classes worst-paths
+	clock-report hold-classes worst-paths recovered-checks layout-chains signoff-closed signoff-recovered
 
 all: final picture
 
@@ -90,15 +93,37 @@ worst-paths: $(FINAL_GDS)
 	$(PYTHON) scripts/worst_paths.py excerpt --timing $(SIGNOFF_OUT)/full/timing --work $(WORST_PATHS_WORK) \
 		--out $(FLOW_WORK)/worst_paths.txt
 
-# Whole sign-off, then the project's own checks
-signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) floorplan-check vt-mix clock-report equiv-layout scan-shift four-state unit-registers unit-solve
+# Whole sign-off of the closed and the recovered databases, then the project's own checks on each
+# SIGNOFF_FLAGS takes --release or --record. make -j2 signoff SIGNOFF_THREADS=4 runs both sign-offs at once.
+signoff: signoff-closed signoff-recovered
+	$(MAKE) floorplan-check layout-chains vt-mix clock-report equiv-layout scan-shift four-state four-state-layout \
+		unit-registers unit-solve
+	$(MAKE) recovered-checks
+	$(MAKE) views worst-paths
+
+signoff-closed: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+
+signoff-recovered: $(ECO_GDS) $(ECO_REPORT)
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/leakage
+
+# Vt mix, equivalence, scan shift and four-state run of the recovered database
+# The layout checks take the ECO's database in place of the flow's last stage, and its own work folder.
+RECOVERED_VERIFY = VERIFY_RESULTS=$(abspath $(ECO_WORK)) VERIFY_LAYOUT_DB=$(abspath $(ECO_DB)) \
+	EQUIV_LAYOUT_SYNTH=$(abspath $(FLOW_RESULTS))/1_2_yosys.v VERIFY_WORK=$(shell readlink -f build)/verify-recovered
+recovered-checks: $(ECO_GDS)
+	$(PYTHON) scripts/vt_mix.py --recovered $(ECO_DEF)
+	$(MAKE) equiv-layout scan-shift four-state-layout $(RECOVERED_VERIFY)
+
+# Floorplan and scan targets on the routed design, whose chains were restitched along the clock tree
+layout-chains: $(FINAL_GDS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk
 
 # Continuous integration
-# The layout checks run in a second make, which picks the layout's netlist once the flow has written it.
-ci: model-check cases-check unit-registers unit-solve bench final early floorplan-check layout-check
-	$(MAKE) equiv-layout scan-shift four-state
+# The layout checks run in a second make, which picks the layout's netlist once the flow has written it. The
+# leakage ECO would add about 13 minutes, so it runs in make signoff alone.
+ci: model-check cases-check unit-registers unit-solve bench final early floorplan-check layout-check layout-chains
+	$(MAKE) equiv-layout scan-shift four-state four-state-layout
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,94 @@
+# Leakage recovery ECO
+
+ECO_WORK = build/eco
+ECO_DESIGN = $(FLOW_RESULTS)/6_final.odb
+ECO_OUTPUT = $(ECO_WORK)/$(DESIGN_TOP)
+ECO_DB = $(ECO_OUTPUT).odb
+ECO_DEF = $(ECO_OUTPUT).def
+ECO_GDS = $(ECO_OUTPUT).gds
+ECO_START_DEF = $(ECO_WORK)/start/$(DESIGN_TOP).def
+ECO_START_GDS = $(ECO_WORK)/start/$(DESIGN_TOP).gds
+ECO_UNCHECKED = $(ECO_WORK)/unchecked/$(DESIGN_TOP)
+ECO_REPORT = $(ECO_WORK)/leakage_report.txt
+ECO_LIBERTY = $(ECO_WORK)/liberty
+ECO_CELL_TABLE = $(ECO_WORK)/cell_leakage.tsv
+ECO_LEFT = $(ECO_WORK)/left_above_rvt.tsv
+ECO_LOGS = $(ECO_WORK)/logs
+ECO_STAMP = $(ECO_WORK)/eco.sha256
+
+# The GDS merge runs in a flow folder of its own, with the DEF in its results folder, because the merge's
+# technology file finds the LEFs relative to the DEF. Streamed from elsewhere, the GDS loses its vias.
+ECO_FLOW_WORK = $(ECO_WORK)/flow
+ECO_FLOW_RESULTS = $(ECO_FLOW_WORK)/results/asap7/$(DESIGN_TOP)/base
+
+# Margins and batches
+# On the closed database the router's timer read setup at SS up to 6.9 ps more optimistic than sign-off at an
+# endpoint, and hold up to 5.7 ps at FF and 13.3 ps at SS.
+ECO_SETUP_MARGIN = 7
+ECO_HOLD_MARGIN = 14
+ECO_BATCH = 2000
+ECO_CHECK_CORNERS = SS TT FF
+
+# Modes and their constraints, from the sign-off configuration and its includes
+ECO_MODES := $(shell $(PYTHON) -c 'import sys, tomllib; files = [sys.argv[1]]; modes = []; \
+	[(modes.extend(config.get("mode", [])), \
+	  files.extend([config["include"]] if isinstance(config.get("include"), str) else config.get("include", []))) \
+	 for path in files for config in [tomllib.load(open(path, "rb"))]]; \
+	print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))' $(SIGNOFF_CONFIG))
+
+ECO_INPUTS = $(FLOW_SOURCE)/eco_leakage.tcl scripts/leakage_report.py scripts/vt_mix.py $(sort $(wildcard constraints/*.sdc))
+ECO_SETTINGS = $(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_BATCH)
+ECO_VARIABLES = FLOW_HOME=$(FLOW_HOME) ECO_WORK=$(ECO_WORK) ECO_MODES='$(ECO_MODES)' ECO_SEQ_LIBERTY=$(abspath $(ECO_LIBERTY))
+
+.PHONY: eco
+eco: $(ECO_GDS) $(ECO_REPORT)
+
+# Content stamp of the closed database and the ECO's scripts
+$(ECO_STAMP): FORCE | $(FINAL_GDS)
+	@mkdir -p $(ECO_WORK)
+	@{ sha256sum $(ECO_DESIGN) $(FINAL_DEF) $(FINAL_GDS) $(ECO_INPUTS); echo '$(ECO_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+# Swap thresholds on a copy of the closed database
+# The sequential views are copied without the clock gates' enable condition, because the timer passes no edge
+# through a clock gate whose test enable is held at 1, which would leave the gated registers untimed in shift.
+# The database and its DEF take their place only once the timing at each corner and the Vt mix pass.
+$(ECO_DB): $(ECO_STAMP)
+	@test -n "$(ECO_MODES)" || { echo "eco: no modes found in $(SIGNOFF_CONFIG)"; exit 1; }
+	@echo "eco: modes $(ECO_MODES)"
+	mkdir -p $(ECO_WORK)/start $(dir $(ECO_UNCHECKED)) $(ECO_LIBERTY) $(ECO_LOGS)
+	cp $(FINAL_DEF) $(ECO_START_DEF)
+	cp $(FINAL_GDS) $(ECO_START_GDS)
+	for flavour in RVT LVT SLVT; do for corner in SS TT FF; do \
+		sed '/timing_type : combinational/{n;s/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/}' \
+			$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${flavour}_$${corner}_nldm_220123.lib \
+			> $(ECO_LIBERTY)/asap7sc7p5t_SEQ_$${flavour}_$${corner}_nldm_220123.lib; \
+	done; done
+	$(PYTHON) scripts/leakage_report.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --cell-table $(ECO_CELL_TABLE)
+	@echo "eco: swapping thresholds"
+	$(call run_eco_script,$(FLOW_SOURCE)/eco_leakage.tcl,$(ECO_VARIABLES) ECO_DESIGN=$(abspath $(ECO_DESIGN)) \
+		ECO_OUTPUT=$(abspath $(ECO_UNCHECKED)) ECO_CELL_TABLE=$(abspath $(ECO_CELL_TABLE)) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BATCH=$(ECO_BATCH),$(ECO_LOGS)/eco.log)
+	@echo "eco: timing of the recovered database, one corner at a time"
+	for corner in $(ECO_CHECK_CORNERS); do \
+		$(call run_eco_script,$(FLOW_SOURCE)/eco_leakage.tcl,$(ECO_VARIABLES) ECO_DESIGN=$(abspath $(ECO_UNCHECKED)).odb \
+			ECO_CHECK_CORNER=$$corner,$(ECO_LOGS)/check_$$corner.log); \
+	done
+	$(PYTHON) scripts/vt_mix.py --recovered $(ECO_UNCHECKED).def
+	mv $(ECO_UNCHECKED).def $(ECO_DEF)
+	mv $(ECO_UNCHECKED).odb $(ECO_DB)
+
+# GDS of the recovered database by the stock flow's merge, checked against the closed GDS
+$(ECO_GDS): $(ECO_DB)
+	@echo "eco: GDS"
+	mkdir -p $(ECO_FLOW_RESULTS) $(ECO_FLOW_WORK)/logs/asap7/$(DESIGN_TOP)/base $(ECO_LOGS)
+	cp $(ECO_DEF) $(ECO_FLOW_RESULTS)/6_final.def
+	rm -f $(ECO_FLOW_RESULTS)/6_1_merged.gds $(ECO_FLOW_RESULTS)/6_final.gds
+	$(call run_layout,do-gds,WORK_HOME=$(abspath $(ECO_FLOW_WORK)) NUM_CORES=$(ECO_THREADS),$(ECO_LOGS)/gds.log)
+	$(PYTHON) scripts/leakage_report.py --gds $(ECO_START_GDS) $(ECO_FLOW_RESULTS)/6_final.gds
+	cp $(ECO_FLOW_RESULTS)/6_final.gds $@
+
+# Leakage by threshold and unit, before and after
+$(ECO_REPORT): $(ECO_DB)
+	$(PYTHON) scripts/leakage_report.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--before $(ECO_START_DEF) --after $(ECO_DEF) --left $(ECO_LEFT) --report $@ || { rm -f $@; exit 1; }
