@@ -78,7 +78,7 @@ def labelled(line, label):
     if not line.rstrip().endswith(label):
         return None
     numbers = line.split()[:-len(label.split())]
-    return [float(word) for word in numbers]
+    return [float(word) for word in numbers if word not in ("^", "v")]
 
 
 def parse_path(text, start, end, scale):
