@@ -80,3 +80,48 @@ use ideal clocks.
      - none
      - 0
      - 14,501
+   * - 008 shared constraints
+     - 98284b9 on the database of run 007
+     - timing sign-off
+     - +18.5
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - n/a
+     - 14,501
+   * - 010 hold repair by class, attempt 1 (SRAM clocks)
+     - flow before 7cea48c
+     - slack and clocks sign-off
+     - +16.8
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 14,361
+   * - 010 attempt 2 (scan chains restitched)
+     - flow before 7cea48c
+     - timing sign-off
+     - +15.1
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0
+     - 14,102
+   * - 010 attempt 3 (buffer at every level)
+     - flow before 7cea48c
+     - slack and clocks sign-off
+     - +17.6
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0
+     - 14,124
+   * - 010 attempt 4 (chain ends near the mean), kept
+     - 7cea48c
+     - slack and clocks sign-off
+     - +15.5
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 14,135

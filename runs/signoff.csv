@@ -1,16 +1,16 @@
 name,figure,value
 kodiak_eca,bench_sample_cycles,38.4
 kodiak_eca,bench_solve_cycles,4392
-kodiak_eca,cell_area_um2,14501.2
+kodiak_eca,cell_area_um2,14134.7
 kodiak_eca,core_area_um2,28665.4
 kodiak_eca,die_area_um2,28665.4
 kodiak_eca,excepted_endpoints,264
-kodiak_eca,exceptions,22
-kodiak_eca,hold_slack_ns,0.007083
+kodiak_eca,exceptions,12
+kodiak_eca,hold_slack_ns,0.00976
 kodiak_eca,max_delays_ns,0.709
 kodiak_eca,period_ns,0.709
-kodiak_eca,power_mw,133.725
-kodiak_eca,setup_slack_ns,0.018471
+kodiak_eca,power_mw,132.85
+kodiak_eca,setup_slack_ns,0.015526
 kodiak_eca,synth_cells,82559
 kodiak_eca,timed_endpoints,78160
-kodiak_eca,wire_length_um,498873
+kodiak_eca,wire_length_um,506944
