@@ -96,6 +96,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	$(call run_synthesis,$(SYNTH_NETLIST),$(SYNTH_CONSTRAINTS),$(FLOW_LOGS)/synth.log)
 	$(PYTHON) scripts/vt_mix.py $(SYNTH_NETLIST)
 
+# The constraints copy comes with the netlist, which a parallel make must know
+$(SYNTH_CONSTRAINTS): $(SYNTH_NETLIST)
+	@test -f $@
+
 # Floorplan, macros, taps and power grid
 # The macros are placed from the floorplan's own DEF, so the first step runs alone.
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha256
