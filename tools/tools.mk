@@ -32,7 +32,8 @@ endef
 
 # Layout stages
 # The stock flow runs on the layout tool, with the given stages run in order.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stages are not safe to run side by side, so its make runs serially under any -j.
+LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	OPENROAD_EXE=$(LAYPNR) \
