@@ -660,9 +660,31 @@ each macro a fixed leakage of 128.9 uW, which the ECO cannot change.
 Integration
 ===========
 
-The Kodiak-ECA integration notes give the pins by edge and layer, the supplies, clocks, resets, port budgets,
-scan protocol and hand-off views of both databases. ``make final`` builds the routed database from the RTL,
-and ``make views`` writes the views.
+``make final`` builds the routed database from the RTL, and ``make views`` writes the hand-off views of the
+closed and the recovered databases. The Kodiak-ECA integration notes describe the views, the pins with their
+spans, the supplies, clocks, resets, port budgets and scan protocol.
+
+Pins by edge
+------------
+
+=======  ====================================================================================
+Edge     Pins
+=======  ====================================================================================
+West     ``s_axis_*`` (M4), in the span between the lane band's macros and the north edge
+East     ``m_axis_*`` (M4), in the span between the lane band's macros and the sample buffer
+North    ``clk`` and ``rst_n`` at the centre (M5), APB with ``pclk`` and ``presetn`` over the
+         west 45%, ``scan_en``, ``scan_in`` and ``scan_out`` over the east 45%
+=======  ====================================================================================
+
+Supply and clock
+----------------
+
+The supply pins are the M9 straps (1.6 um wide, 20 um pitch), and the chip's grid lands on M8 and M9. The drop
+above the M9 straps is the chip's. The block's own static drop at TT is 2.53% on VDD and 1.36% on VSS (run 011),
+against the limit of 3%. These figures are estimates, because the SRAM power rests on typical-only models.
+
+The mean clock latency of ``clk`` is 314 ps at SS from the pin to the registers, with a skew of 51 ps (run 011).
+Budget the chip's ``clk`` tree and the stream interfaces against that latency.
 
 Reset order at power-up
 -----------------------

@@ -801,13 +801,14 @@ def check_models(liberties, period, signoff):
         if not sinks or (corner, "clk") not in latency:
             fail(f"sign-off timing {facts} has no clk sinks")
             continue
-        mean = sum(sinks) / len(sinks)
-        model = sum(latency[corner, "clk"]) / 2.0
-        note(f"{corner.upper()}: clk latency, model mid {model:.1f} ps, sign-off mean of {len(sinks)} sinks "
-             f"{mean:.1f} ps ({min(sinks):.1f} to {max(sinks):.1f})")
-        if abs(model - mean) > LATENCY_TOLERANCE * mean:
+        # Compare the latest paths, since the SRAMs are clocked ahead of the registers and set the model's earliest
+        latest = max(sinks)
+        model = latency[corner, "clk"][1]
+        note(f"{corner.upper()}: clk latency, model latest {model:.1f} ps, sign-off latest of {len(sinks)} sinks "
+             f"{latest:.1f} ps (mean {sum(sinks) / len(sinks):.1f})")
+        if abs(model - latest) > LATENCY_TOLERANCE * latest:
             fail(f"{corner.upper()}: model clk latency {model:.1f} ps is more than {LATENCY_TOLERANCE:.0%} "
-                 f"from sign-off's {mean:.1f} ps")
+                 f"from sign-off's {latest:.1f} ps")
 
 
 def sha256(path):
