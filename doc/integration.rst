@@ -1,0 +1,310 @@
+==============================
+Kodiak-ECA integration notes
+==============================
+
+Kodiak-ECA is delivered as one flat hard block, ``kodiak_eca``, of 207.36 by 138.24 um on ASAP7. It holds five
+accumulation lanes and 14 SRAM macros, runs its core on ``clk`` at 1.41 GHz (709 ps) and its APB registers on
+``pclk`` at 100 MHz. The receiver carries four instances, one for each surveillance beam. Samples enter on the
+west edge and the residual leaves on the east edge. APB, scan, ``clk`` and ``rst_n`` are on the north edge.
+Signals stay on M1 to M7, and the supply pins are the block's M9 straps, where your grid lands on M8 and M9.
+
+The function, the ports and the register map are in the Kodiak-ECA specification and the Kodiak-ECA interface.
+Figures on this page are from run 011, the sign-off of the closed database, unless a sentence names another
+run.
+Figures that rest on the SRAM models are estimates (see Known limits). The README's status table says whether
+the database you receive is signed off.
+
+Pins
+====
+
+Coordinates count from the block's lower-left corner, which is the LEF origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 8 28
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span in run 011 (um)
+   * - Input stream
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tready`` (66)
+     - West
+     - M4
+     - y = 42.54 to 137.39
+   * - Output stream
+     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready`` (35)
+     - East
+     - M4
+     - y = 48.97 to 52.24
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - North
+     - M5
+     - x = 103.21 and 104.17
+   * - APB
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr`` (83)
+     - North
+     - M5
+     - x = 0.78 to 63.28
+   * - Scan
+     - ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]`` (81)
+     - North
+     - M5
+     - x = 130.57 to 190.57
+
+The macros obstruct M4, so ``flow/io.tcl`` keeps the pins of a side edge in the longest stretch of that edge
+that no macro placed flush with it touches, with 2 um of clearance. In run 011 that stretch was y = 30 to
+138.24 um on the west edge. On the east edge it was y = 30 to 52.24 um, between the lane band's macros and the
+sample buffer, and the 35 output pins sit at the 0.096 um pitch of M4 over 3.3 um. Plan the chip's output
+wiring to reach them on M4 there and to spread out beyond the block's edge. APB takes the west 45% of the north
+edge and scan the east 45%, with ``clk`` and ``rst_n`` at the centre. The script places the pins again in
+every flow run, so take the exact positions from the LEF of the views you receive.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` each have their own set of M9 straps, which run the full height of the block and are its
+supply pins. The M8 straps below them run the full width and end at the east and west edges.
+
+=======  ===============================================  ============================================  ===========
+Net      M9 straps, 1.6 um wide                           M8 straps, 2 um wide                          Feed points
+=======  ===============================================  ============================================  ===========
+``VDD``  10, centred at x = 15 to 195 um, every 20 um     7, centred at y = 15 to 135 um, every 20 um   70
+``VSS``  11, centred at x = 5 to 205 um, every 20 um      7, centred at y = 5 to 125 um, every 20 um    77
+=======  ===============================================  ============================================  ===========
+
+The M9 straps reach 9 nm past the north and south edges. Below M8 the block has its own grid of M1 and M2
+rails, M5 pairs every 2.7 um and M6 and M7 straps every 5.4 um, and each macro has a grid of its own
+(Kodiak-ECA specification, Power).
+
+Sign-off's static drop analysis held each rail ideal at the crossings of its M9 and M8 straps, which is a
+20 um grid of feed points a rail on M9. Your grid must deliver the supply at every one of these points, with
+its M9 on the block's straps of the same net. If it reaches the straps at fewer points, the block's own drop
+is larger than signed off and must be analysed again at the chip.
+
+The limit for the block as signed off is 3% static drop on each rail, or 21 mV at TT's 0.7 V. Run 011
+measured 2.53% (17.7 mV) on ``VDD`` and 1.36% (9.49 mV) on ``VSS``, both worst at the accumulator SRAMs of lane
+0 in the south-west corner. The drop in your grid down to the feed points adds to these figures, so your
+budget must set aside the block's share. Most of the current is drawn in the lane band along the south edge
+(y = 0 to about 45 um), which took 107 mW of the block's 133.7 mW in run 007 (Kodiak-ECA specification,
+Power), so feed
+that band with care.
+
+Clocks
+======
+
+=========  =============  ==============  ========================  ==============================
+Clock      Period, func   Period, shift   Uncertainty, setup/hold   Mean latency, SS / TT / FF
+=========  =============  ==============  ========================  ==============================
+``clk``    709 ps         10 ns           21 ps / 8 ps              314 / 221 / 169 ps
+``pclk``   10 ns          10 ns           21 ps / 8 ps              135 / 92 / 68 ps
+=========  =============  ==============  ========================  ==============================
+
+The two clocks are asynchronous. Configuration and status cross between them inside the block, through
+two-flop synchronizers, and each crossing path is bounded to 709 ps. If you time the block flat, keep those
+bounds and do not declare ``clk`` and ``pclk`` as asynchronous clock groups, which would remove them
+(Kodiak-ECA specification, Clock-domain crossings).
+
+The block carries its own clock trees. The mean latency in the table runs from the clock pin to the clock pins
+of the registers, as sign-off measured it in run 011. The ``clk`` tree has a skew of 51.3 ps and a largest slew
+of 35.3 ps. The SRAMs are clocked ahead of the registers, 78 ps at SS and 46 ps at FF, so that their inputs need
+few hold buffers (run 010). Your clock tree must treat the block's ``clk`` pin as a sink with that latency and balance it
+against your own registers, so that the block's registers are clocked together with the chip registers that
+drive and take its stream ports.
+
+The timing models show the latency as minimum and maximum clock tree path arcs on ``clk`` and ``pclk``, which
+are the earliest and latest clock arrival at the block's sinks, the SRAMs' clock pins among them. At the
+smallest input slew they are 145.2 and 311.5 ps at SS and 76.1 and 174.1 ps at FF for ``clk``, and 100.2 and
+113.3 ps at SS and 52.6 and 59.7 ps at FF for ``pclk``. The earliest ``clk`` arcs are the SRAMs', and the
+latest lie 21 ps and 7 ps below sign-off's latest register arrival (332.5 and 181.5 ps), which counts the
+clock port's driving cell. The port budgets count from sign-off's mean register arrival of 314 ps at SS. The
+setup, hold and clock-to-output arcs count from the clock pin, so they already hold the latency. The model
+gives ``clk`` a minimum period of 699.5 ps at SS, without derates.
+
+Resets and power-up
+===================
+
+``rst_n`` resets the core and ``presetn`` the register block. Both are active low and asynchronous at the pins,
+and each passes a two-flop synchronizer in its own domain. Every flop resets synchronously, so each clock must
+run while its reset is asserted.
+
+===========  ================  ========================
+Pin          Minimum low time  Domain
+===========  ================  ========================
+``rst_n``    16 clk cycles     Core, everything but APB
+``presetn``  4 pclk cycles     Register block
+===========  ================  ========================
+
+At power-up, start both clocks, then assert ``presetn`` no later than ``rst_n`` and hold each low for at least
+its minimum with both clocks running. When the core leaves reset it takes its configuration from the register
+block, and a core that leaves reset more than about 60 ns before the APB reset takes hold can adopt registers
+that hold no defined value yet. Ignore both streams until ``rst_n`` has been low for 5 clk edges, because the
+flops hold unknown values until the internal reset asserts. After ``rst_n`` rises, ``s_axis_tready`` rises at
+the 72nd or 73rd rising clk edge at the earliest. During operation the two resets can be asserted in any order.
+The Kodiak-ECA interface (Resets) gives the port behaviour during and after each reset.
+
+Port budgets
+============
+
+The budgets are the Kodiak-ECA interface's (Ports). The table sums them up.
+
+=======================  ===================================  ===============================  ===========
+Interface                Ports                                Budget, func                     Budget,
+                                                                                               shift
+=======================  ===================================  ===============================  ===========
+Input stream             ``s_axis_*``                         320 ps                           5 ns
+Output stream            ``m_axis_*``                         285 ps                           5 ns
+APB                      ``paddr`` to ``pslverr``             5 ns                             5 ns
+Scan                     ``scan_en``, ``scan_in``,            half the period of the chain's   5 ns
+                         ``scan_out``                         clock
+Resets                   ``rst_n``, ``presetn``               asynchronous                     asynchronous
+=======================  ===================================  ===============================  ===========
+
+Every budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. An input
+may change up to its budget after the clock edge reaches the block's registers, and an output leaves the
+receiver its budget before the next such edge. Every minimum is 0. The block's clock latency is therefore in
+neither share, and the budgets hold only when the chip registers on the other side are clocked at the block's
+mean arrival. A chip register clocked earlier than that gains setup on a path into the block and loses the
+same in hold, and the reverse holds for a path out of the block. In run 011 the port registers lay within
+17.7 ps of the mean at SS, against sign-off's bar of 35.45 ps, and that spread is inside the block's share.
+The block was signed off with every input driven by a BUFx4_ASAP7_75t_R and every output loaded with 10 fF,
+so a weaker driver or a larger load takes time from your share.
+
+Scan test
+=========
+
+The block is full scan, with 18,898 scan flops in 40 chains. Each chain holds flops of one clock only, so no
+lockup latch is needed. Bits 0 to 38 of ``scan_in`` and ``scan_out`` are the 39 chains on ``clk``, of 480 or
+481 flops, and bit 39 is the chain on ``pclk``, of 154 flops. The chains are stitched during layout, after
+placement and again along the clock tree, so the
+RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. Scan must be simulated on the netlist.
+
+To shift, hold ``scan_en`` at 1 and run ``clk`` and ``pclk`` together at the 10 ns shift period. Every clock
+gate takes ``scan_en`` as its test enable and passes the clock while it is 1. ``scan_en`` must be 0 in
+functional operation and may change only while both clocks run at the shift period. The layout flow times it
+against ``clk`` as a 14-cycle multicycle path (9,926 ps), on the condition that no ``clk`` edge captures it
+sooner than 10 ns after a change, and the shift mode times it at half the shift period. The scan ports get half
+the period of their chain's clock in every mode.
+
+ASAP7's scan flop (SDFH) has an inverted output only, so each flop in a chain inverts the bit that it passes
+on. A chain with an odd number of flops, counting any inverters between them, gives at ``scan_out`` the
+complement of the bit that went into ``scan_in``. In run 011's layout the 24 chains of 481 flops invert, and
+the 15 chains of 480 flops and the ``pclk`` chain do not. Lengths and polarities change with each layout.
+``scripts/scan_chains.py`` traces every chain in the delivered netlist and writes its length and polarity,
+and ``make scan-shift`` shifts patterns through all 40 chains on that netlist and checks them against the
+table.
+
+Hand-off views
+==============
+
+The views are written for two databases.
+
+* The closed database is the routed database of the layout flow. Its sign-off configuration is
+  ``signoff/kodiak_eca.toml``.
+* The recovered database is the closed one after the leakage-recovery ECO. Its sign-off configuration,
+  ``signoff/kodiak_eca_leakage.toml``, has the same limits. The ECO swaps cells to a higher threshold of the
+  same footprint. It moves, adds and resizes no cell and leaves every wire as routed, so the pins, the outline
+  and the supply straps are those of the closed database.
+
+``make views`` writes both sets, into ``build/views/closed`` and ``build/views/recovered``, and ``make
+views-closed`` or ``make views-recovered`` writes one. The recovered set reads the ECO's database, which ``make
+eco`` builds. No view is committed, so build them from the checkout. Each set ends with
+``scripts/check_views.py``, which holds every view's ports to the interface's table, the LEF pins to the
+placed DEF and the models' latency to sign-off, and leaves its log in ``check.log`` beside the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - File
+     - Contents
+     - Use
+   * - ``kodiak_eca.gds``
+     - The database's GDS, unchanged. The SRAM macros are empty, because the kit has no layout for them.
+     - Chip GDS merge
+   * - ``kodiak_eca.lef``
+     - Abstract of 207.36 by 138.24 um with 267 signal pins. ``VDD`` and ``VSS`` carry their M9 straps and
+       small stubs on M1, M2, M5, M6 and M8 at the edges. Obstructions cover the block's shapes on M1 to M9
+       and the threshold implant layers.
+     - Chip placement and routing
+   * - ``kodiak_eca.v``
+     - Netlist without supplies, tap, fill and decap cells.
+     - Simulation, equivalence, flat timing
+   * - ``kodiak_eca_pg.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell.
+     - LVS
+   * - ``kodiak_eca_ss.spef``, ``kodiak_eca_ff.spef``
+     - Parasitics extracted with the kit's rules. The rules hold one model, so the FF file is a copy of the
+       SS one. Capacitance is 11% above sign-off's extraction, and port path arrivals agree within 5 ps.
+     - Flat timing
+   * - ``kodiak_eca_ss.lib``, ``kodiak_eca_ff.lib``
+     - Timing models of the ``func`` mode, libraries ``kodiak_eca_ss`` (0.63 V, 100 C) and ``kodiak_eca_ff``
+       (0.77 V, 0 C). Setup, hold and clock-to-output arcs, clock tree paths, minimum period and pulse width.
+     - Chip timing with the block as one cell
+   * - ``kodiak_eca_func.sdc``, ``kodiak_eca_shift.sdc``
+     - Each mode's constraints as sign-off reads them, written out as plain SDC in ps and fF, with no sourced
+       file and every pattern expanded.
+     - Flat timing
+
+The obstructions follow the block's own shapes rather than covering each layer, and on M7 they cover at most
+about half of the block. Keep chip signals off the block on M1 to M7, for example with a routing blockage over
+its outline, because the block was signed off with no chip wiring over it.
+
+The timing models are nominal. Derate the instance by the chip's own 5% as you derate your cells. The block's
+sign-off derates its SRAMs by a further 10% for their typical-only views, which the models leave out. No arc at
+the boundary passes through a macro, because every macro input is driven from a flop and every macro output
+is registered. Exceptions given with ``-through`` or ``-to`` are not in the models, and there is no model of
+the ``shift`` mode. Time scan shift flat, with the netlist, a SPEF file and ``kodiak_eca_shift.sdc``.
+
+Each port delay in the SDC files counts from one register clock pin (``-reference_pin``), chosen nearest the
+mean arrival at both corners, and each file's header records the mean arrivals. Because those pins are inside
+the block, the files apply only with the flat netlist. The reasons for the case analysis and the exceptions
+stand in the source files in ``constraints/``. Note that the layout tool times a ``-reference_pin`` delay with
+the reference pin's early arrival for setup and its late arrival for hold, and sign-off's timer does the
+opposite. Port slacks therefore read about 43 ps tighter at SS and 23 ps tighter at FF in the layout tool.
+
+Power and leakage
+=================
+
+The figures are sign-off's power of the closed database in run 011, at TT (0.7 V) with the activity of the
+``workload`` run at the full input rate. They are estimates, because the SRAM figures come from typical-only
+models and the requirements' macro estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+====================================  ===========
+Figure                                Run 011
+====================================  ===========
+Total power                           132.9 mW
+SRAM macros                           100.7 mW
+Clock network                         5.1 mW
+Leakage                               1.913 mW
+Leakage of the 14 SRAM macros         1.805 mW
+====================================  ===========
+
+The SRAM leakage is the kit's figure of 128.9 uW a macro. No threshold swap changes it, so the recovery ECO
+works on the standard cells' part, about 0.11 mW. The Kodiak-ECA specification (Power) splits the power by
+region. The recovered database's figures are in the README's table.
+
+Known limits
+============
+
+The Kodiak-ECA specification (Integration, Known limits) lists the limits of the design itself. At five lanes
+the block takes 38.4 cycles a sample, or 37 MS/s against the line rate of 15.36 MS/s, and ``NONFINITE`` cannot
+be raised from the ports.
+
+The kit gives the SRAM macros a typical-only Liberty view and no layout. These results rest on that view:
+
+* the timing of every path to and from a macro, which sign-off times at SS and FF from the typical view with a
+  10% derate on the macros,
+* the SRAM power (100.7 mW of 132.9 mW) and leakage (1.805 mW of 1.913 mW), and
+* the static drop of both rails, which is computed from that power.
+
+The GDS holds the macros as empty cells, and the block's DRC and LVS took them as black boxes. In run 011 the
+DRC deck ran on 59 of the die's 294 windows. For simulation, ``tb/models/`` holds the project's models of the
+three macros, which the block's gate-level runs use.
+
+The abstract has not been tried in a chip router, LVS has not been run on the supply netlist, and the block
+has not been timed flat at a chip top. There is no timing model of the ``shift`` mode.
