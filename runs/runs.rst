@@ -125,3 +125,21 @@ use ideal clocks.
      - none
      - 0
      - 14,135
+   * - 009 leakage recovery ECO (recovered database)
+     - 7cea48c
+     - frozen and timing sign-off
+     - +5.2
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 14,135 (18,462 cells swapped)
+   * - 011 sign-off of the closed database
+     - 7cea48c
+     - sign-off (FAIL: rtl, then passed alone with the retimed entry)
+     - +15.5
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 14,135

@@ -14,3 +14,18 @@ kodiak_eca,setup_slack_ns,0.015526
 kodiak_eca,synth_cells,82559
 kodiak_eca,timed_endpoints,78160
 kodiak_eca,wire_length_um,506944
+kodiak_eca_leakage,bench_sample_cycles,38.4
+kodiak_eca_leakage,bench_solve_cycles,4392
+kodiak_eca_leakage,cell_area_um2,14134.7
+kodiak_eca_leakage,core_area_um2,28665.4
+kodiak_eca_leakage,die_area_um2,28665.4
+kodiak_eca_leakage,excepted_endpoints,264
+kodiak_eca_leakage,exceptions,12
+kodiak_eca_leakage,hold_slack_ns,0.009755
+kodiak_eca_leakage,max_delays_ns,0.709
+kodiak_eca_leakage,period_ns,0.709
+kodiak_eca_leakage,power_mw,132.446
+kodiak_eca_leakage,setup_slack_ns,0.005239
+kodiak_eca_leakage,synth_cells,82559
+kodiak_eca_leakage,timed_endpoints,78160
+kodiak_eca_leakage,wire_length_um,506944
