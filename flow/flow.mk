@@ -73,7 +73,8 @@ FORCE:
 # Content stamps
 # A stage reruns only when the hash of its inputs changes, whatever their dates. Layout settings given on
 # the make command line count as inputs too, since they reach the stock flow.
-LAYOUT_OVERRIDES = $(filter-out TIMING_STAGE=%,$(MAKEOVERRIDES))
+# Sub-makes list the settings in another order, and the sign-off and check settings never reach the layout.
+LAYOUT_OVERRIDES = $(sort $(filter-out TIMING_STAGE=% SIGNOFF_% VERIFY_% EQUIV_%,$(MAKEOVERRIDES)))
 # content_stamp: $(1) stage, $(2) files, $(3) settings
 define content_stamp
 $(STAMPS)/$(1).sha256: FORCE $(2)
