@@ -269,24 +269,25 @@ opposite. Port slacks therefore read about 43 ps tighter at SS and 23 ps tighter
 Power and leakage
 =================
 
-The figures are sign-off's power of the closed database in run 011, at TT (0.7 V) with the activity of the
+The figures are sign-off's power of both databases in run 012, at TT (0.7 V) with the activity of the
 ``workload`` run at the full input rate. They are estimates, because the SRAM figures come from typical-only
 models and the requirements' macro estimates. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-====================================  ===========
-Figure                                Run 011
-====================================  ===========
-Total power                           132.9 mW
-SRAM macros                           100.7 mW
-Clock network                         5.1 mW
-Leakage                               1.913 mW
-Leakage of the 14 SRAM macros         1.805 mW
-====================================  ===========
+====================================  ===========  ===========
+Figure                                Closed       Recovered
+====================================  ===========  ===========
+Total power                           132.9 mW     132.4 mW
+SRAM macros                           100.7 mW     100.7 mW
+Clock network                         5.1 mW       5.1 mW
+Leakage                               1.913 mW     1.863 mW
+Leakage of the 14 SRAM macros         1.805 mW     1.805 mW
+====================================  ===========  ===========
 
 The SRAM leakage is the kit's figure of 128.9 uW a macro. No threshold swap changes it, so the recovery ECO
-works on the standard cells' part, about 0.11 mW. The Kodiak-ECA specification (Power) splits the power by
-region. The recovered database's figures are in the README's table.
+works on the standard cells' part, which it takes from about 0.11 to 0.06 mW. The project's own estimate from
+the cells' state-independent leakage gives 145.7 and 74.4 uW at TT, and 1,067 and 618 uW at SS (run 009). The
+Kodiak-ECA specification (Power) splits the power by region.
 
 Known limits
 ============

@@ -143,3 +143,21 @@ use ideal clocks.
      - none
      - 0
      - 14,135
+   * - 012 release 1.0, closed database
+     - 4dc6a59
+     - release sign-off (PASS)
+     - +15.5
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 14,135
+   * - 012 release 1.0, recovered database
+     - 4dc6a59
+     - release sign-off (PASS)
+     - +5.2
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0
+     - 14,135
