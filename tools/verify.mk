@@ -50,19 +50,21 @@ four-state-rtl: $(PROJECT_ROOT)/tb/four_state_tb.sv
 		tb/models/ICGx1_ASAP7_75t_R.v $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/rtl.log 2>&1; \
 		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/rtl.log; exit $$status
 
-four-state-synth: $(EQUIV_SYNTH_NETLIST) $(CELL_MODELS) $(PROJECT_ROOT)/tb/four_state_tb.sv
-	@echo "four-state-synth: $(EQUIV_SYNTH_NETLIST) from X"
+# Four-state run of a netlist with the kit's cell models
+# four_state_netlist: $(1) check name, $(2) netlist, $(3) log name
+define four_state_netlist
+	@echo "$(1): $(2) from X"
 	@mkdir -p $(VERIFY_WORK)/four-state
-	@cd $(PROJECT_ROOT) && $(POPPY) sim -nospecify --top four_state_tb tb/four_state_tb.sv $(EQUIV_SYNTH_NETLIST) \
-		$(CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/synth.log 2>&1; \
-		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/synth.log; exit $$status
+	@cd $(PROJECT_ROOT) && $(POPPY) sim -nospecify --top four_state_tb tb/four_state_tb.sv $(2) \
+		$(CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/$(3).log 2>&1; \
+		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/$(3).log; exit $$status
+endef
 
-# Four-state run of the layout netlist, which has the scan chains and the ECO's cells
+four-state-synth: $(EQUIV_SYNTH_NETLIST) $(CELL_MODELS) $(PROJECT_ROOT)/tb/four_state_tb.sv
+	$(call four_state_netlist,four-state-synth,$(EQUIV_SYNTH_NETLIST),synth)
+
+# The layout netlist has the scan chains and, for the recovered database, the ECO's cells
 four-state-layout: $(VERIFY_LAYOUT_NETLIST) $(CELL_MODELS) $(PROJECT_ROOT)/tb/four_state_tb.sv
-	@echo "four-state-layout: $(VERIFY_LAYOUT_NETLIST) from X"
-	@mkdir -p $(VERIFY_WORK)/four-state
-	@cd $(PROJECT_ROOT) && $(POPPY) sim -nospecify --top four_state_tb tb/four_state_tb.sv $(VERIFY_LAYOUT_NETLIST) \
-		$(CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(VERIFY_WORK)/four-state/layout.log 2>&1; \
-		status=$$?; grep -iE 'four_state|error|fatal' $(VERIFY_WORK)/four-state/layout.log; exit $$status
+	$(call four_state_netlist,four-state-layout,$(VERIFY_LAYOUT_NETLIST),layout)
 
 .DEFAULT_GOAL := $(verify_default_goal)
