@@ -94,3 +94,22 @@ $(ECO_GDS): $(ECO_DB)
 $(ECO_REPORT): $(ECO_DB)
 	$(PYTHON) scripts/leakage_report.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM --lef $(CELL_LEFS) $(MACRO_LEFS) \
 		--before $(ECO_START_DEF) --after $(ECO_DEF) --left $(ECO_LEFT) --report $@ || { rm -f $@; exit 1; }
+
+# Port paths of the closed database as one-corner and two-corner sessions read them
+# Sign-off times one corner a session, and the ECO loads SS and FF together. Each session picks its own reference
+# pins for the port delays, and the report gives every port whose slack moves with them.
+ECO_PORT_SESSIONS = SS FF SS_FF
+ECO_PORT_REPORT = $(ECO_WORK)/port_sessions.txt
+.PHONY: port-sessions
+port-sessions: $(ECO_PORT_REPORT)
+$(ECO_PORT_REPORT): $(FINAL_GDS) $(ECO_INPUTS) scripts/port_sessions.py
+	mkdir -p $(ECO_LOGS)
+	for corners in $(ECO_PORT_SESSIONS); do \
+		$(call run_eco_script,$(FLOW_SOURCE)/eco_leakage.tcl,$(ECO_VARIABLES) ECO_DESIGN=$(abspath $(ECO_DESIGN)) \
+			ECO_PORT_CORNERS="$$(echo $$corners | tr _ ' ')" \
+			ECO_PORT_TABLE=$(abspath $(ECO_WORK))/ports_$$corners.tsv,$(ECO_LOGS)/ports_$$corners.log) || exit 1; \
+	done
+	$(PYTHON) scripts/port_sessions.py $(foreach corners,$(ECO_PORT_SESSIONS),$(ECO_WORK)/ports_$(corners).tsv) > $@.new \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@

@@ -111,6 +111,49 @@ if {[info exists ::env(ECO_CHECK_CORNER)]} {
     exit 0
 }
 
+# Write the port paths as one session reads them
+# Port delays count from a reference pin that each session picks from the corners it loads (see the port floor
+# below). For the corners given, this writes each mode's reference pins and every port's worst setup and hold
+# slack in each scene, so that one-corner and two-corner sessions can be compared (make port-sessions).
+if {[info exists ::env(ECO_PORT_TABLE)]} {
+    set corners $::env(ECO_PORT_CORNERS)
+    puts "eco: port paths of $::env(ECO_DESIGN) at [join $corners {, }]"
+    load_design $::env(ECO_DESIGN) $corners $work/ports_[join $corners _].spef
+    set table [open $::env(ECO_PORT_TABLE) w]
+    puts $table "# Port paths with [join $corners { and }] loaded, written by flow/eco_leakage.tcl (make port-sessions)"
+    foreach entry $modes {
+        set mode [lindex [split $entry =] 0]
+        set_mode $mode
+        set sdc $work/ports_[join $corners _]_$mode.sdc
+        write_sdc $sdc
+        set input [open $sdc]
+        set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $input]]]
+        close $input
+        foreach reference $references {
+            regexp {\{([^\}]+)\}} $reference -> pin
+            puts $table "reference\t$mode\t$pin"
+        }
+        foreach corner $corners {
+            set scene ${mode}_$corner
+            foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+                set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+                set slacks {}
+                foreach delay {max min} {
+                    # One path a path group, where the port reaches more than one clock
+                    set found [lmap path [find_timing_paths -path_delay $delay $side $port -scene $scene] {
+                        get_property $path slack
+                    }]
+                    lappend slacks [expr {[llength $found] ? [format %.2f [tcl::mathfunc::min {*}$found]] : "none"}]
+                }
+                puts $table "port\t$mode\t$corner\t[get_full_name $port]\t[join $slacks \t]"
+            }
+        }
+    }
+    close $table
+    puts "eco: port paths written to [file tail $::env(ECO_PORT_TABLE)]"
+    exit 0
+}
+
 # Load the closed database at the slow and fast corners
 set start_time [clock seconds]
 puts "eco: reading $::env(ECO_DESIGN)"
