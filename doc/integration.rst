@@ -380,6 +380,12 @@ for the derivative keeps its stream budgets with the grade in its place; no dela
 root. The ``clk`` tree has a skew of 24.1 ps and a largest slew of 29.8 ps, and the port registers lie within
 8.1 ps of the mean at SS (bar 33.3 ps).
 
+The grade's least hold slack is at the scan inputs: +5.4 ps (closed) and +4.8 ps (recovered) at FF, from
+``scan_in[9]`` to the first flop of chain 9, which sits under the solve engine's clock gate 32 ps after the
+reference register (run 023). It is counted with a minimum input delay of 0 from the mean ``clk`` latency, so a
+scan input that changes earlier than the mean latency at FF, less that slack, fails hold inside the block.
+The derivative keeps more (+8.8 ps, run 016).
+
 Views and figures
 -----------------
 

@@ -251,3 +251,12 @@ use ideal clocks.
      - none
      - 0
      - 14,947 (22,890 cells swapped)
+   * - 023 grade, port paths in one-corner and two-corner sessions (closed database)
+     - 802b842
+     - timing sessions only (no layout change)
+     - n/a (port paths move up to 18.2 ps between sessions)
+     - n/a
+     - scan_in[9] +8.1 (FF, router's extraction; +5.4 at sign-off)
+     - n/a
+     - n/a
+     - 14,947

@@ -87,12 +87,16 @@ Open items and known weaknesses:
 
 - The grade is open on the locked testbench's core-reset run at 666 ps, and on the coverage, mutant and
   gate-level runs that stop at it (above; design review, G6). It has no coverage or mutant figure of its own.
-- The grade's worst hold slack is +5.4 ps, on two scan inputs straight from their ports, against +8.8 ps in the
-  derivative; why the flow's hold repair stopped lower there was not traced (run 021).
-- The grade's leakage ECO keeps its port paths 25 ps above its setup margin, because a port path's common-path
-  credit differed by up to 16 ps between the ECO's two-corner session and the one-corner timing of sign-off
-  (run 022). The cause inside the timer was not traced further. The floor covers setup only, and the grade's
-  hold at FF fell from +5.4 to +4.8 ps in the recovery, on a scan input (run 022).
+- The grade's worst hold slack is +5.4 ps (closed) and +4.8 ps (recovered) at FF, against +8.8 ps in the
+  derivative: `scan_in[9]` reaches the first flop of chain 9 through its input buffer alone, and that flop is
+  clocked 32 ps after the reference register. Loading one corner or two moves it by 0.1 ps; the router's
+  extraction reads it 2.7 ps more optimistic than sign-off's, and the flow's repair to its 10 ps margin ran on
+  estimated wires (run 023). The integration notes give the margin to the chip.
+- The grade's leakage ECO keeps its port paths 25 ps above its setup margin. Each timing session counts the
+  port delays from its own reference registers, chosen from the corners it loads, so the ECO's two-corner
+  session reads port paths up to 18.2 ps more optimistic, and as much more pessimistic, than the one-corner
+  timing of sign-off (run 023, `make port-sessions`; 16 ps on `scan_out[26]` in run 022). The floor covers
+  setup only, and the grade's hold at FF fell from +5.4 to +4.8 ps in the recovery, on a scan input (run 022).
 - Bit 8 of the input stage's sample index survives as a mutant in both lane counts: it only restarts the solve
   timer early, which no port or register can show (specification, Known limits).
 - At six lanes, control mutant 102 also survives. It holds lane 5's pipeline clock gate enabled in idle slots,
@@ -127,6 +131,7 @@ for about 60 GB before the first run.
 | `make bench` | Sign-off's lock, design, bench, coverage and mutant checks |
 | `make unit-registers`, `make unit-solve` | The register block's and the solve unit's own benches |
 | `make hold-classes`, `make clock-report`, `make worst-paths` | Hold buffers by the endpoints they serve, clock latency and skew at each corner, and the worst paths of the last sign-off |
+| `make port-sessions` | Every port's setup and hold slack on the closed database as one-corner and two-corner timing sessions read it, with each session's reference registers |
 | `make tools-check` | Checks that every tool the flow and sign-off call is on the path, and names any that is missing |
 | `make model-check`, `make cases-check` | The reference model's own checks, and the committed test vectors against their generator |
 | `make doc/layout.png`, `make LANES=6 doc/layout_lanes6.png`, `make LANES=6 GRADE=1500 doc/layout_lanes6_1500.png` | The README's pictures |
