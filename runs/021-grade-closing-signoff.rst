@@ -174,4 +174,5 @@ ports, ``scan_in[9]`` at +5.4 ps and ``scan_in[13]`` at +7.3 ps: the port's hold
 clock arrival, and the capturing flop is clocked 36 ps after it. The next three are scan inputs fed straight
 from a neighbour's QN, at +9.6 to +10.1 ps, within the flow's 10 ps repair margin, the same class as the
 derivative's five. The worst hold slack is 3.4 ps less than the derivative's (+8.8 ps). It is met, and was
-left as it is; why the flow's hold repair stopped lower on these two ports was not traced.
+left as it is; why the flow's hold repair stopped lower on these two ports was not traced here (run 023 traces
+it).
