@@ -127,10 +127,17 @@ if {[info exists ::env(ECO_PORT_TABLE)]} {
         set sdc $work/ports_[join $corners _]_$mode.sdc
         write_sdc $sdc
         set input [open $sdc]
-        set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $input]]]
+        set references {}
+        foreach {whole braced bare} [regexp -all -inline {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} \
+                [read $input]] {
+            lappend references [expr {$braced ne "" ? $braced : $bare}]
+        }
         close $input
-        foreach reference $references {
-            regexp {\{([^\}]+)\}} $reference -> pin
+        if {![llength $references]} {
+            puts "eco: error, no reference pins in the $mode constraints that this session holds"
+            exit 1
+        }
+        foreach pin [lsort -unique $references] {
             puts $table "reference\t$mode\t$pin"
         }
         foreach corner $corners {
