@@ -180,8 +180,8 @@ sign-off (G6) and its first view check (G7). Runs 019 to 022 are the grade's rec
    G5, "The whole six-lane sign-offs took 57 minutes and peaked at 19 GB in run 018, so six databases take
    about 250 minutes with one six-lane run at a time.", minor, "Estimate corrected; the release run is
    started at the beginning of a session, and make signoff runs every sign-off and check even when one
-   fails.", "Open until the release run: each sign-off logs its time and peak memory (the grade's closed
-   sign-off took 34.3 minutes and peaked at 23.9 GB at six jobs, run 021)."
+   fails.", "The release run of all six databases took 222.3 minutes with a peak of 36.0 GB, each sign-off
+   41.5 to 50.7 minutes and at most 21.5 GB at four jobs (run 024)."
    G6, "The locked testbench's core-reset sweep over an APB reset was laid out for a 709 ps clk. Sign-off
    runs the bench at the first clock's period, and at 666 ps the sweep never reaches the first cycle in
    which the core may take a configuration: the shortest wait is 69 clk cycles, and the run asks for

@@ -260,3 +260,13 @@ use ideal clocks.
      - n/a
      - n/a
      - 14,947
+   * - 024 release run of all six databases
+     - 87d4158
+     - make signoff with the release bars (PASS for the four databases of releases 1.0 and 1.1; FAIL for the
+       grade's two, on the four pending items of the core-reset run)
+     - +15.5, +5.2, +19.0, +8.6, +13.3, +9.8
+     - 0
+     - +9.8, +9.8, +8.8, +8.8, +5.4, +4.8 (FF)
+     - none
+     - 0
+     - as runs 018, 021 and 022 (byte-identical databases)

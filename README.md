@@ -44,14 +44,23 @@ ps it never reaches the first cycle in which the core may take a configuration (
 where it asks for 67). The RTL is the derivative's, which passes the run at 709 ps. The four items stand in
 the pending list (`tb/pending`), and the grade cannot pass sign-off's release bars while the bench is locked
 as it is (design review, G6). The grade's databases were built at commit 9cb5e34, whose layout inputs later
-commits leave unchanged, and its figures come from runs 021 and 022. A release run of all six databases
-(`make signoff`) has not been made.
+commits leave unchanged, and its figures come from runs 021 and 022.
+
+A release run of all six databases was made from a clean checkout of commit 87d4158 (run 024:
+`make -j2 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--release`, 222.3 minutes, a peak of 36.0 GB). The four
+databases of releases 1.0 and 1.1 ended **SIGNOFF PASS** and the grade's two **SIGNOFF FAIL**, on the four
+pending items only, which the release bars count as failed; the project's checks passed on all six, and all
+six databases came out byte-identical to the ones signed off before. So release 1.2, which asks for SIGNOFF PASS
+on all six, is not made. In that run the first four sign-offs found no lock beside the clone; the lock check was
+run for them on its own afterwards and passed, and the grade's two passed it in the run.
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit bfa1c0b with an empty HOME in 34.8
 minutes, alone on the machine, with the three flows side by side (an earlier run from f650e94 took 36.4
 minutes beside a sign-off run). The routed databases of all three levels in both runs were
 byte-identical to the ones signed off (release 1.0 and the derivative as in run 019, the grade as in run 021).
-Later commits change only the documents and the order of `make signoff`'s last checks.
+Later commits change only the documents, the order of `make signoff`'s last checks and a branch of the
+ECO's script that only `make port-sessions` runs; at commit 06b4bae the three ECOs rebuilt their recovered
+databases byte-identical (run 024).
 
 | Target | Limit | Release 1.0, closed | Release 1.0, recovered | Six-lane, closed | Six-lane, recovered | Grade, closed | Grade, recovered | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -126,7 +135,7 @@ for about 60 GB before the first run.
 | `make`, `make LANES=6`, `make LANES=6 GRADE=1500` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS into `build/flow/` (release 1.0), `build/lanes6/flow/` (the derivative) or `build/lanes6_1500/flow/` (the grade), and the layout picture |
 | `make eco` (with `LANES` and `GRADE` as above) | The leakage recovery ECO on a copy of the routed database, into the `eco/` folder of the configuration's build folder, with its leakage report |
 | `make views` (with `LANES` and `GRADE` as above) | The hand-off views of both databases of a configuration into `views/closed/` and `views/recovered/` of its build folder, checked against the interface, the layout and sign-off; the grade's also against the derivative's outline and pins |
-| `make -j2 signoff SIGNOFF_THREADS=4` | The three configurations' layouts and ECOs, the whole sign-off of all six databases (the six-lane ones one at a time, the five-lane ones beside them) and the project's checks on each, in an estimated 200 to 250 minutes; each sign-off logs its time and peak memory. Every sign-off and check runs even if one fails, and the command then fails |
+| `make -j2 signoff SIGNOFF_THREADS=4` | The three configurations' layouts and ECOs, the whole sign-off of all six databases (the six-lane ones one at a time, the five-lane ones beside them) and the project's checks on each, in 222 minutes with a peak of 36 GB (run 024); each sign-off logs its time and peak memory. Every sign-off and check runs even if one fails, and the command then fails |
 | `make grid-drop` | The static drop estimated on the placed design, per rail, at the edge lane pairs and the east sample buffer |
 | `make bench` | Sign-off's lock, design, bench, coverage and mutant checks |
 | `make unit-registers`, `make unit-solve` | The register block's and the solve unit's own benches |
