@@ -51,12 +51,14 @@ def compare(several, single, tolerance):
     corners, _, ports = several
     (corner,), _, alone = single
     lines = []
-    for mode in sorted({key[0] for key in ports if key[1] == corner}):
-        keys = sorted(key for key in ports if key[:2] == (mode, corner))
+    mine_keys = {key for key in ports if key[1] == corner}
+    for key in sorted(mine_keys ^ set(alone)):
+        session = f"{corner} session" if key in mine_keys else f"{' and '.join(corners)} session"
+        sys.exit(f"port_sessions: {key[2]} of mode {key[0]} at {corner} is missing from the {session}")
+    for mode in sorted({key[0] for key in mine_keys}):
+        keys = sorted(key for key in mine_keys if key[0] == mode)
         moved = []
         for key in keys:
-            if key not in alone:
-                sys.exit(f"port_sessions: {key[2]} of mode {mode} at {corner} is missing from the {corner} session")
             for check, mine, theirs in zip(("setup", "hold"), ports[key], alone[key]):
                 if (mine is None) != (theirs is None):
                     sys.exit(f"port_sessions: {key[2]} has a {check} path at {corner} in one session only")
