@@ -98,11 +98,22 @@ $(ECO_REPORT): $(ECO_DB)
 # Port paths of the closed database as one-corner and two-corner sessions read them
 # Sign-off times one corner a session, and the ECO loads SS and FF together. Each session picks its own reference
 # pins for the port delays, and the report gives every port whose slack moves with them.
+# The comparison is made again when the closed database, the timing script, the constraints or the comparison
+# change in content.
 ECO_PORT_SESSIONS = SS FF SS_FF
 ECO_PORT_REPORT = $(ECO_WORK)/port_sessions.txt
+ECO_PORT_STAMP = $(ECO_WORK)/port_sessions.sha256
+ECO_PORT_INPUTS = $(FLOW_SOURCE)/eco_leakage.tcl scripts/port_sessions.py $(sort $(wildcard constraints/*.sdc))
 .PHONY: port-sessions
 port-sessions: $(ECO_PORT_REPORT)
-$(ECO_PORT_REPORT): $(FINAL_GDS) $(ECO_INPUTS) scripts/port_sessions.py
+
+$(ECO_PORT_STAMP): FORCE | $(FINAL_GDS)
+	@mkdir -p $(ECO_WORK)
+	@{ sha256sum $(ECO_DESIGN) $(ECO_PORT_INPUTS); echo '$(ECO_MODES) $(CORE_PERIOD) $(ECO_PORT_SESSIONS)'; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "port-sessions: inputs changed"; fi
+
+$(ECO_PORT_REPORT): $(ECO_PORT_STAMP)
 	mkdir -p $(ECO_LOGS)
 	for corners in $(ECO_PORT_SESSIONS); do \
 		$(call run_eco_script,$(FLOW_SOURCE)/eco_leakage.tcl,$(ECO_VARIABLES) ECO_DESIGN=$(abspath $(ECO_DESIGN)) \
