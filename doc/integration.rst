@@ -384,7 +384,10 @@ The grade's least hold slack is at the scan inputs: +5.4 ps (closed) and +4.8 ps
 ``scan_in[9]`` to the first flop of chain 9, which sits under the solve engine's clock gate 32 ps after the
 reference register (run 023). It is counted with a minimum input delay of 0 from the mean ``clk`` latency, so a
 scan input that changes earlier than the mean latency at FF, less that slack, fails hold inside the block.
-The derivative keeps more (+8.8 ps, run 016).
+The derivative keeps more (+8.8 ps, run 016). The two figures differ
+only in the reference register (run 024): two registers lie within 0.005 ps of the mean at their midpoints,
+but the recovered database's is clocked 0.6 ps earlier at its early edge, and the minimum input delay counts
+from that edge. A chip that times the scan inputs from another register sees the slack move by such fractions.
 
 Views and figures
 -----------------

@@ -91,5 +91,31 @@ configurations took the first 27 minutes, the two closed and then the two recove
 and the derivative ran side by side, and the grade's two sign-offs ran one after the other, the first beside
 the five-lane checks; the checks of the derivative and the grade took the last 12 minutes.
 
+The grade's hold at the scan inputs
+-----------------------------------
+
+The grade's worst hold path at FF is the same in both of its sign-offs: ``scan_in[9]`` through its input
+buffer ``input395`` to the scan input of ``u_solve.u_multiply_p4.s1_partial[0][1][12]``, the first flop of
+chain 9. The two reports (``timing/func/FF/hold.rpt`` and the shift mode's) differ only in the register that
+the port's minimum input delay counts from. Sign-off's constraints take the register whose clock arrival,
+midway between early and late, lies nearest the mean of all registers, and the input delay then starts at
+that register's early arrival:
+
+====================  =============================================  ==============  ============  ==========
+Database              Reference register                             Early arrival   Mean          Hold slack
+====================  =============================================  ==============  ============  ==========
+Closed                ``u_solve.u_rows.g_entry[4].stored[7]``        157.75 ps       170.9732 ps   +5.4 ps
+Recovered             ``g_lane[4].u_lane.write_re[40]``              157.15 ps       170.9690 ps   +4.8 ps
+====================  =============================================  ==============  ============  ==========
+
+The data path (14.2 and 32.6 ps) and the capture clock (189.7 ps) are the same in both. A session of the
+timer at FF on each database, with sign-off's parasitics and the function mode's constraints, read the same
+arrivals at both registers in both databases: ``stored[7]`` 157.746 to 184.201 ps (midpoint 170.9732) and
+``write_re[40]`` 157.146 to 184.792 ps (midpoint 170.9688). The ECO's threshold swaps moved the mean by
+0.004 ps, which is enough to move the nearer register from the first to the second; the second's early
+arrival is 0.6 ps sooner, and so is every input's minimum delay. The fall from +5.4 to +4.8 ps is this choice,
+not a slower or faster path. The ECO's own session picks its references from both corners at once (run 023)
+and so read 8.04 ps before and after.
+
 Not checked in this run: the views in a chip router, LVS of the supply netlists and flat timing at a chip top.
 The DRC deck runs on the windows that sign-off draws, not the whole die.

@@ -105,6 +105,8 @@ Open items and known weaknesses:
   session reads port paths up to 18.2 ps more optimistic, and as much more pessimistic, than the one-corner
   timing of sign-off (run 023, `make port-sessions`; 16 ps on `scan_out[26]` in run 022). The floor covers
   setup only, and the grade's hold at FF fell from +5.4 to +4.8 ps in the recovery, on a scan input (run 022).
+  The path is unchanged: the swaps moved the registers' mean arrival by 0.004 ps, sign-off's reference register
+  for the port delays changed with it, and the new one's early arrival is 0.6 ps sooner (run 024).
 - Bit 8 of the input stage's sample index survives as a mutant in both lane counts: it only restarts the solve
   timer early, which no port or register can show (specification, Known limits).
 - At six lanes, control mutant 102 also survives. It holds lane 5's pipeline clock gate enabled in idle slots,
