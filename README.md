@@ -54,12 +54,12 @@ six databases came out byte-identical to the ones signed off before. So release 
 on all six, is not made. In that run the first four sign-offs found no lock beside the clone; the lock check was
 run for them on its own afterwards and passed, and the grade's two passed it in the run.
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit a22c497 with an empty HOME in 36.0
-minutes, alone on the machine, with the three flows side by side (from bfa1c0b it had taken 34.8 minutes).
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit e59ce9c with an empty HOME in 38.3
+minutes, alone on the machine, with the three flows side by side (from a22c497 it had taken 36.0 minutes).
 The routed databases of all three levels were byte-identical to the ones signed off (release 1.0 and the
 derivative as in run 019, the grade as in run 021). Since 87d4158, the commit of the release run, the build
-inputs changed only by a branch of the ECO's script that only `make port-sessions` runs; at commit 06b4bae the
-three ECOs rebuilt their recovered databases byte-identical (run 024).
+inputs changed only by a branch of the ECO's script and a make rule, both of which only `make port-sessions`
+runs; at commit 06b4bae the three ECOs rebuilt their recovered databases byte-identical (run 024).
 
 | Target | Limit | Release 1.0, closed | Release 1.0, recovered | Six-lane, closed | Six-lane, recovered | Grade, closed | Grade, recovered | Source |
 |---|---|---|---|---|---|---|---|---|
