@@ -53,9 +53,7 @@ eco: $(ECO_GDS) $(ECO_REPORT)
 
 # Content stamp of the closed database and the ECO's scripts
 $(ECO_STAMP): FORCE | $(FINAL_GDS)
-	@mkdir -p $(ECO_WORK)
-	@{ sha256sum $(ECO_DESIGN) $(FINAL_DEF) $(FINAL_GDS) $(ECO_INPUTS); echo '$(ECO_SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+	$(call stamp_recipe,eco,$(ECO_DESIGN) $(FINAL_DEF) $(FINAL_GDS) $(ECO_INPUTS),$(ECO_SETTINGS))
 
 # Swap thresholds on a copy of the closed database
 # The database and its DEF take their place only once the timing at each corner and the Vt mix pass.
@@ -108,10 +106,7 @@ ECO_PORT_INPUTS = $(FLOW_SOURCE)/eco_leakage.tcl scripts/port_sessions.py $(sort
 port-sessions: $(ECO_PORT_REPORT)
 
 $(ECO_PORT_STAMP): FORCE | $(FINAL_GDS)
-	@mkdir -p $(ECO_WORK)
-	@{ sha256sum $(ECO_DESIGN) $(ECO_PORT_INPUTS); echo '$(ECO_MODES) $(CORE_PERIOD) $(ECO_PORT_SESSIONS)'; } \
-		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "port-sessions: inputs changed"; fi
+	$(call stamp_recipe,port-sessions,$(ECO_DESIGN) $(ECO_PORT_INPUTS),$(ECO_MODES) $(CORE_PERIOD) $(ECO_PORT_SESSIONS))
 
 $(ECO_PORT_REPORT): $(ECO_PORT_STAMP)
 	mkdir -p $(ECO_LOGS)

@@ -82,12 +82,17 @@ FORCE:
 # the make command line count as inputs too, since they reach the stock flow.
 # Sub-makes list the settings in another order, and the sign-off, check and ECO settings never reach the layout.
 LAYOUT_OVERRIDES = $(sort $(filter-out TIMING_STAGE=% SIGNOFF_% VERIFY_% EQUIV_% ECO_% LANES=% GRADE=%,$(MAKEOVERRIDES)))
+# stamp_recipe: $(1) name in the message, $(2) files, $(3) settings; the recipe of every content stamp
+define stamp_recipe
+	@mkdir -p $(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
 # content_stamp: $(1) stage, $(2) files, $(3) settings
 define content_stamp
 $(STAMPS)/$(1).sha256: FORCE $(2)
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	$$(call stamp_recipe,$(1),$(2),$(3))
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl,$(RTL_PARAMETERS) $(RTL_DEFINES) $(CORE_PERIOD) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_CELL_LIBS)))
