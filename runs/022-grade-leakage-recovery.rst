@@ -98,9 +98,9 @@ by 44% at SS. The grade keeps more cells above RVT than the derivative (75.2% RV
 chains have less slack to give.
 
 Hold at FF fell from +5.4 to +4.8 ps in sign-off, on the scan input ``scan_in[9]`` (run 021), though the ECO's
-session read 8.04 ps before and after. The port floor covers setup only. It stays met, and is listed as a weakness. The
-fall was traced later from the sign-off reports of run 024: sign-off's reference register for the port delays
-changed, and its early clock arrival is 0.6 ps sooner.
+session read 8.04 ps before and after. The port floor covers setup only. It stays met, and is listed as a
+weakness. The fall was traced later from the sign-off reports of run 024: sign-off's reference register for
+the port delays changed, and its early clock arrival is 0.6 ps sooner.
 
 ``make LANES=6 GRADE=1500 recovered-checks`` passed on the recovered database: the Vt mix (RVT 75.16%, SLVT
 4.70%), layout equivalence with the RTL and the synthesized netlist, the shift of all 43 scan chains and the
