@@ -54,12 +54,13 @@ six databases came out byte-identical to the ones signed off before. So release 
 on all six, is not made. In that run the first four sign-offs found no lock beside the clone; the lock check was
 run for them on its own afterwards and passed, and the grade's two passed it in the run.
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit e59ce9c with an empty HOME in 38.3
-minutes, alone on the machine, with the three flows side by side (from a22c497 it had taken 36.0 minutes).
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 2b9be83 with an empty HOME in 39.5
+minutes, alone on the machine, with the three flows side by side (from e59ce9c it had taken 38.3 minutes).
 The routed databases of all three levels were byte-identical to the ones signed off (release 1.0 and the
 derivative as in run 019, the grade as in run 021). Since 87d4158, the commit of the release run, the build
 inputs changed only by a branch of the ECO's script and a make rule, both of which only `make port-sessions`
-runs; at commit 06b4bae the three ECOs rebuilt their recovered databases byte-identical (run 024).
+runs; at commit 06b4bae the three ECOs rebuilt their recovered databases byte-identical (run 024). Commit
+c0ad84f shares one recipe among the content stamps, and every stamp of the three configurations stayed the same.
 
 | Target | Limit | Release 1.0, closed | Release 1.0, recovered | Six-lane, closed | Six-lane, recovered | Grade, closed | Grade, recovered | Source |
 |---|---|---|---|---|---|---|---|---|
