@@ -50,6 +50,7 @@ module kodiak_eca_tb;
   localparam real PCLK_JITTER = 0.3;
   localparam int COUNT_TARGET = 64;
   localparam int SETTLE_TRIALS = 16;
+  localparam real SETTLE_PERIOD = 0.709;
   localparam real ALIGN_WINDOW = 0.15;
 
   // Ports
@@ -1066,16 +1067,30 @@ module kodiak_eca_tb;
   // write, or from the end of an overlapping APB reset, reaches the core one clk cycle earlier in relation to the
   // end of the reset. The sweep spans the first cycle in which the core may take a configuration, so
   // s_axis_tready must rise exactly CONFIG_MIN_CLK + 1 cycles after the reset in at least one trial.
-  task automatic sweep_settle(input bit apb_reset_too, input int core_delay, input int transfer_delay);
+  // The delays and SETTLE_TRIALS are laid out for a clk period of SETTLE_PERIOD, and both follow the period. The
+  // transfer leaves the register block on a pclk edge about transfer_pclk pclk cycles after the aligned edge,
+  // and the core may take it a fixed number of clk cycles after the reset ends, so the trial that meets the first
+  // cycle allowed moves by that time counted in clk cycles: the start moves by the difference, and goes no lower
+  // than zero. The trials span the same time as SETTLE_TRIALS at SETTLE_PERIOD, more than a pclk cycle, so the
+  // sweep holds that trial and the two after it at any period from 600 to 800 ps. At SETTLE_PERIOD the start is
+  // core_delay and there are SETTLE_TRIALS trials.
+  task automatic sweep_settle(input bit apb_reset_too, input int core_delay, input int transfer_delay,
+                              input int transfer_pclk);
     int shortest = -1;
-    $display("core reset end swept over %0s, %0d trials", apb_reset_too ? "an APB reset" : "a DIAG_LOAD write",
-             SETTLE_TRIALS);
-    for (int trial = 0; trial < SETTLE_TRIALS; trial++) begin
+    int first_trial = -1;
+    real transfer_time = transfer_pclk * 2.0 * PCLK_HALF;
+    int start = core_delay + int'($floor(transfer_time / clk_period + 0.5))
+                - int'($floor(transfer_time / SETTLE_PERIOD + 0.5));
+    int trials = int'($ceil(SETTLE_TRIALS * SETTLE_PERIOD / clk_period - 0.001));
+    if (start < 0) start = 0;
+    $display("core reset end swept over %0s, %0d trials from a delay of %0d clk cycles",
+             apb_reset_too ? "an APB reset" : "a DIAG_LOAD write", trials, start);
+    for (int trial = 0; trial < trials; trial++) begin
       pclk_wait(CONFIG_MARGIN);
       align_clocks();
       fork
         begin
-          clk_wait(core_delay + trial);
+          clk_wait(start + trial);
           reset_core(16, -1, 1'b0);
         end
         begin
@@ -1092,8 +1107,10 @@ module kodiak_eca_tb;
       wait (core_high_edges > RESET_END_EDGE);
       wait (!ready_awaited);
       if (shortest < 0 || ready_delay < shortest) shortest = ready_delay;
+      if (first_trial < 0 && ready_delay == CONFIG_MIN_CLK + 1) first_trial = trial;
     end
     $display("shortest wait for a configuration: %0d clk cycles", shortest);
+    $display("first cycle allowed taken in trial %0d", first_trial);
     if (shortest > CONFIG_MIN_CLK + 1) begin
       fail($sformatf("no trial took a configuration in the first cycle allowed (shortest wait %0d clk cycles)",
                      shortest));
@@ -1126,9 +1143,11 @@ module kodiak_eca_tb;
     clk_wait(8);
 
     // Take a configuration in the first cycle allowed after a core reset alone and after both resets
-    // The delays put the transfer into that cycle in trial 7, and into the two cycles before it in trials 8 and 9.
-    sweep_settle(1'b0, 7, 3);
-    sweep_settle(1'b1, 49, 0);
+    // At 709 ps the delays put the transfer into that cycle in trial 7, and into the two cycles before it in trials
+    // 8 and 9. At other periods the start follows the period and the trial moves by one or two, except at the
+    // longest periods, where the DIAG_LOAD sweep starts at zero and the trial comes sooner.
+    sweep_settle(1'b0, 7, 3, 7);
+    sweep_settle(1'b1, 49, 0, 10);
 
     // Stream the first segment, loading DIAG_LOAD for its second batch in mid-batch
     auto_config = 1'b0;
