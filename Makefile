@@ -245,9 +245,9 @@ layout-chains: $(FINAL_GDS)
 
 # Continuous integration
 # The checks of the shared RTL (model, vectors, unit benches, coverage and mutants) run once, and the bench on
-# every configuration (the grade's at its own clk period, where the pending list holds its one failing run). The three flows then run
-# side by side through detailed routing, each with its early sign-off, drop estimate, floorplan and scan check,
-# layout checks, equivalence, scan shift and four-state runs. The leakage ECOs and the whole sign-offs run in
+# every configuration (the grade's at its own clk period). The three flows then run side by side through
+# detailed routing, each with its early sign-off, drop estimate, floorplan and scan check, layout checks,
+# equivalence, scan shift and four-state runs. The leakage ECOs and the whole sign-offs run in
 # make signoff alone.
 ci: model-check cases-check unit-registers unit-solve bench
 	$(call configuration_make,lanes6) bench BENCH_GROUPS=lock,design,bench
@@ -313,3 +313,4 @@ unit-solve:
 		if ! grep -q '^BENCH PASS' $$log || grep -qE 'BENCH FAIL|%Error' $$log; then echo "solve: FAIL"; exit 1; fi; \
 	done
 	@echo "solve: all cases passed"
+
