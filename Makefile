@@ -314,3 +314,36 @@ unit-solve:
 	done
 	@echo "solve: all cases passed"
 
+# Probe of the top-level bench's core-reset sweeps over the clk period
+# Builds the bench as sign-off's bench check does, with the six-lane and the five-lane RTL, and with release
+# 1.1's bench from the repository's history, runs core_reset at each period and tabulates both sweeps. A run that
+# fails is tabulated as failed; the target fails only where a log can't be read.
+RESET_SWEEP_PERIODS = 0.600 0.640 0.666 0.690 0.709 0.750 0.800
+RESET_SWEEP_RELEASED = 0337d8c
+RESET_SWEEP_WORK = build/reset-sweep
+RESET_SWEEP_RTL = $(sort $(wildcard rtl/*.sv)) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
+
+# reset_sweep_bench: $(1) bench name, $(2) bench file, $(3) RTL name, $(4) defines
+define reset_sweep_bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 $(4) \
+		--x-initial unique --x-assign unique --top-module kodiak_eca_tb -Mdir $(RESET_SWEEP_WORK)/$(1)_$(3) \
+		-o bench $(RESET_SWEEP_RTL) $(2) > $(RESET_SWEEP_WORK)/$(1)_$(3).build.log 2>&1 || \
+		{ grep -m 10 '%Error' $(RESET_SWEEP_WORK)/$(1)_$(3).build.log; echo "reset-sweep: FAIL"; exit 1; }
+endef
+
+.PHONY: reset-sweep
+reset-sweep:
+	@rm -rf $(RESET_SWEEP_WORK) && mkdir -p $(RESET_SWEEP_WORK)/logs
+	@git show $(RESET_SWEEP_RELEASED):tb/kodiak_eca_tb.sv > $(RESET_SWEEP_WORK)/released_tb.sv
+	@echo "reset-sweep: building the bench and release 1.1's bench"
+	$(call reset_sweep_bench,bench,tb/kodiak_eca_tb.sv,lanes6,-DKODIAK_ECA_LANES6)
+	$(call reset_sweep_bench,bench,tb/kodiak_eca_tb.sv,lanes5,)
+	$(call reset_sweep_bench,released,$(RESET_SWEEP_WORK)/released_tb.sv,lanes6,-DKODIAK_ECA_LANES6)
+	@for run in $(foreach period,$(RESET_SWEEP_PERIODS),bench_lanes6_$(period)) bench_lanes5_0.709 \
+		released_lanes6_0.666 released_lanes6_0.709; do \
+		period=$${run##*_}; \
+		$(RESET_SWEEP_WORK)/$${run%_*}/bench +verilator+seed+1 +test=core_reset +seed=5 +period_ns=$$period \
+			> $(RESET_SWEEP_WORK)/logs/$$run.log 2>&1 & \
+	done; wait
+	@$(PYTHON) scripts/reset_sweep_table.py $(RESET_SWEEP_WORK)/logs/*.log | tee $(RESET_SWEEP_WORK)/table.rst
