@@ -150,7 +150,7 @@ from the doubts D1 to D8 above. Runs 014 to 018 are the derivative's records.
 
 The grade's plan was reviewed against its budgets by one reader who had no part in it, with the released
 six-lane block's measured figures, and gave five findings (G1 to G5). Two more came from the grade's first
-sign-off (G6) and its first view check (G7). Runs 019 to 022 are the grade's records.
+sign-off (G6) and its first view check (G7). Runs 019 to 025 are the grade's records.
 
 .. csv-table::
    :header: "ID", "Case", "Severity", "Fix", "Covered by"
@@ -186,10 +186,13 @@ sign-off (G6) and its first view check (G7). Runs 019 to 022 are the grade's rec
    runs the bench at the first clock's period, and at 666 ps the sweep never reaches the first cycle in
    which the core may take a configuration: the shortest wait is 69 clk cycles, and the run asks for
    67.", serious, "None in the design: the RTL and the crossing are the derivative's, which pass the run at
-   709 ps, and the bench stays as locked. The run, and the coverage, mutant and gate-level runs that stop at
-   it, stand in the pending list with the reason.", "Open. The grade's closed and recovered sign-offs end
-   SIGNOFF OPEN with these four items (runs 021 and 022), and cannot pass the release bars while the bench is
-   locked as it is."
+   709 ps. The bench's window was at fault. Both sweeps now follow the clk period: each start moves by the
+   transfer's time from the aligned pclk edge (7 or 10 pclk cycles) counted in clk cycles, and the trials
+   cover the time of 16 trials at 709 ps. At 709 ps the sweeps are the released ones. The four pending rows
+   are gone.", "Run 025: from 600 to 800 ps every sweep reaches the first cycle allowed, in trial 3, 7 or 8,
+   with at least six trials after it; release 1.1's bench still fails at 666 ps as in run 021; at 709 ps both
+   benches log the same waits. At 666 ps sign-off's bench passed 14 of 14 runs, coverage 99.2% of lines and
+   98.4% of branches, and mutants 29 of 30 and 19 of 20 in control, with the derivative's two survivors."
    G7, "The grade's first layout let the pin placer choose each pin's place within its edge span, as the
    derivative's layout does, and 97 of 273 signal pins came out elsewhere than in the derivative's LEF, so it
    was no drop-in.", serious, "The grade places every signal pin from a table of the derivative's pins

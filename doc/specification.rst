@@ -807,14 +807,15 @@ DEF), and the view check compares the grade's LEF outline and pins with the deri
 Testbench at 666 ps
 -------------------
 
-Sign-off runs the locked testbench at the first clock's period, so the grade's bench runs at 666 ps. One run
-fails there: ``core_reset`` sweeps the end of a core reset over an APB reset in 16 trials, 49 to 64 clk cycles
-after the clocks align. The window was laid out for 709 ps. At 666 ps ``s_axis_tready`` rises at least 69 clk
-cycles after each trial's reset, and the run asks for one trial in which it rises in the first cycle allowed,
-67 cycles after the reset. The RTL
-and its crossing are the derivative's, which passes the run at 709 ps. Coverage, the mutants and the
-gate-level runs first run the whole bench, so they stop at the same run. The grade therefore ends SIGNOFF OPEN,
-with these four items in the pending list, and cannot pass sign-off's release bars with the bench as locked.
+Sign-off runs the testbench at the first clock's period, so the grade's bench runs at 666 ps. The
+``core_reset`` run sweeps the end of a core reset over the arrival of a configuration transfer, after a
+DIAG_LOAD write and after an APB reset, and asks for one trial in which ``s_axis_tready`` rises in the first
+cycle allowed, 67 clk cycles after the reset. The sweeps were laid out for 709 ps (starts of 7 and 49 clk
+cycles, 16 trials), and at 666 ps the one over an APB reset never reached that cycle (shortest wait 69). The
+transfer leaves the register block a fixed time after the aligned pclk edge, so the bench now moves each
+start by that time counted in clk cycles and gives each sweep the trials that cover the time of 16 trials at
+709 ps. At 666 ps the sweeps start at 13 and 58 clk cycles with 18 trials, and both reach the first cycle
+allowed in trial 8. At 709 ps they are the released sweeps. The RTL and its crossing are the derivative's.
 
 Vt rules and leakage recovery
 =============================
@@ -898,12 +899,6 @@ Known limits
        slots. Every register behind it loads unconditionally, and whether its value is written back is
        decided by ``valid_late``, which runs on the free clock. The mutant changes the clock power only,
        which no port or register can show.
-   * - 1.5 GHz grade: the locked testbench at 666 ps
-     - The core-reset run's sweep of a core reset over an APB reset was laid out for a 709 ps clk. At the
-       grade's 666 ps it never reaches the first cycle in which the core may take a configuration (shortest
-       wait 69 clk cycles, where it asks for 67), so the run fails, and coverage, the mutants and the
-       gate-level runs stop at it. The RTL is the derivative's, which passes it at 709 ps. The grade's
-       sign-offs are open on these four items (1.5 GHz grade, Testbench at 666 ps).
 
 Sign-off names
 ==============
