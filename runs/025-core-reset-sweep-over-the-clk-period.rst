@@ -30,6 +30,8 @@ as sign-off's bench check does, with the six-lane and the five-lane RTL, and rel
 0337d8c with the six-lane RTL. It runs ``+test=core_reset +seed=5`` at each period and tabulates both sweeps
 with ``scripts/reset_sweep_table.py``. "hit" is the first trial that took the first cycle allowed. Release
 1.1's bench logs no trial, so its column reads n/a. The three builds and ten runs took under four minutes.
+The table script fails on a log that it can't read in full. Given a log cut off after the first sweep, and
+a log without its BENCH line, it stopped with exit 1 and named what was missing.
 
 The table below is the output of ``scripts/reset_sweep_table.py`` as ``make reset-sweep`` printed it:
 
