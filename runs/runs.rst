@@ -270,3 +270,46 @@ use ideal clocks.
      - none
      - 0
      - as runs 018, 021 and 022 (byte-identical databases)
+   * - 025 core-reset sweeps over the clk period (bench change, grade's bench checks)
+     - 1efbfe0, 50e728e
+     - bench at 600 to 800 ps; sign-off's bench, coverage and mutants on the grade at 666 ps (PASS: 14 of 14
+       runs, 99.2% of lines and 98.4% of branches, 29 of 30 and 19 of 20 mutants)
+     - n/a (no layout change)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+History
+-------
+
+This section holds what the README said of each release and CI run as it happened, newest last.
+
+Release 1.0 is commit 4dc6a59 (runs 011 to 013). Release 1.1 is commit 0337d8c: from a clean checkout of it,
+``make -j2 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--release`` ran the whole sign-off of its four databases
+with the release bars and the project's checks on each (run 018, 140 minutes, a peak of 33 GB), and all four
+ended SIGNOFF PASS (``kodiak_eca``, ``kodiak_eca_leakage``, ``kodiak_eca_lanes6``,
+``kodiak_eca_lanes6_leakage``). At that commit the four released databases rebuilt byte-identical, from the
+synthesized netlists to the recovered databases (run 019).
+
+The grade's databases were built at commit 9cb5e34, whose layout inputs later commits leave unchanged (runs
+021 and 022). Both of its sign-offs ended SIGNOFF OPEN on four items of the testbench's core-reset run at 666
+ps (design review, G6), which stood in the pending list.
+
+A release run of all six databases was made from a clean checkout of commit 87d4158 (run 024, 222.3 minutes,
+a peak of 36.0 GB). The four databases of releases 1.0 and 1.1 ended SIGNOFF PASS and the grade's two SIGNOFF
+FAIL, on the four pending items only, which the release bars count as failed. The project's checks passed on
+all six, and all six databases came out byte-identical to the ones signed off before. In that run the first
+four sign-offs found no lock beside the clone. The lock check was run for them on its own afterwards and
+passed, and the grade's two passed it in the run. Since 87d4158 the build inputs changed only by a branch of
+the ECO's script and a make rule, both of which only ``make port-sessions`` runs. At commit 06b4bae the three
+ECOs rebuilt their recovered databases byte-identical (run 024), and commit c0ad84f, which shares one recipe
+among the content stamps, left every stamp of the three configurations the same.
+
+CI (``.ci/run``, which calls ``make ci``) passed from a clean clone with an empty HOME, alone on the machine,
+with the three flows side by side: 35 minutes at release 1.1, 38.3 minutes from e59ce9c and 39.5 minutes from
+2b9be83. Each time the routed databases of all three levels were byte-identical to the ones signed off.
+
+The testbench's core-reset sweeps were made to follow the clk period at commit 1efbfe0 and probed from 600 to
+800 ps (run 025), and the grade's four pending items were taken out at 2660745.
