@@ -150,7 +150,7 @@ from the doubts D1 to D8 above. Runs 014 to 018 are the derivative's records.
 
 The grade's plan was reviewed against its budgets by one reader who had no part in it, with the released
 six-lane block's measured figures, and gave five findings (G1 to G5). Two more came from the grade's first
-sign-off (G6) and its first view check (G7). Runs 019 to 025 are the grade's records.
+sign-off (G6) and its first view check (G7). Runs 019 to 026 are the grade's records.
 
 .. csv-table::
    :header: "ID", "Case", "Severity", "Fix", "Covered by"
@@ -181,7 +181,9 @@ sign-off (G6) and its first view check (G7). Runs 019 to 025 are the grade's rec
    about 250 minutes with one six-lane run at a time.", minor, "Estimate corrected; the release run is
    started at the beginning of a session, and make signoff runs every sign-off and check even when one
    fails.", "The release run of all six databases took 222.3 minutes with a peak of 36.0 GB, each sign-off
-   41.5 to 50.7 minutes and at most 21.5 GB at four jobs (run 024)."
+   41.5 to 50.7 minutes and at most 21.5 GB at four jobs (run 024). With the grade's bench running through,
+   it took 238.6 minutes with a peak of 32.9 GB, each sign-off 48.6 to 53.0 minutes and at most 19.6 GB
+   (run 026)."
    G6, "The locked testbench's core-reset sweep over an APB reset was laid out for a 709 ps clk. Sign-off
    runs the bench at the first clock's period, and at 666 ps the sweep never reaches the first cycle in
    which the core may take a configuration: the shortest wait is 69 clk cycles, and the run asks for
@@ -192,7 +194,8 @@ sign-off (G6) and its first view check (G7). Runs 019 to 025 are the grade's rec
    are gone.", "Run 025: from 600 to 800 ps every sweep reaches the first cycle allowed, in trial 3, 7 or 8,
    with at least six trials after it; release 1.1's bench still fails at 666 ps as in run 021; at 709 ps both
    benches log the same waits. At 666 ps sign-off's bench passed 14 of 14 runs, coverage 99.2% of lines and
-   98.4% of branches, and mutants 29 of 30 and 19 of 20 in control, with the derivative's two survivors."
+   98.4% of branches, and mutants 29 of 30 and 19 of 20 in control, with the derivative's two survivors.
+   Run 026: both grade databases SIGNOFF PASS under the release bars, with 20 of 20 gate-level items."
    G7, "The grade's first layout let the pin placer choose each pin's place within its edge span, as the
    derivative's layout does, and 97 of 273 signal pins came out elsewhere than in the derivative's LEF, so it
    was no drop-in.", serious, "The grade places every signal pin from a table of the derivative's pins

@@ -350,8 +350,8 @@ The grade ``kodiak_eca_lanes6_1500`` is the six-lane derivative closed at a ``cl
 the same RTL (``make LANES=6 GRADE=1500``). It is a physical drop-in for the derivative: the same cell name
 ``kodiak_eca``, ports, outline of 213.84 by 142.56 um, signal pins on the same layers and at the same places,
 M8 and M9 straps and feed points, 43 scan chains, modes and clocks. Everything in the derivative's section
-holds for it, except what this section gives. The grade is not signed off: its sign-offs end SIGNOFF OPEN on
-the locked testbench's core-reset run at 666 ps (Kodiak-ECA specification, 1.5 GHz grade).
+holds for it, except what this section gives. The grade is release 1.2: its closed and recovered databases
+are signed off at 666 ps (run 026).
 
 Clocks and port budgets
 -----------------------

@@ -280,6 +280,16 @@ use ideal clocks.
      - n/a
      - n/a
      - n/a
+   * - 026 release 1.2, all six databases
+     - 50e728e
+     - make signoff with the release bars (PASS for all six, each with its lock check; the grade's bench,
+       gate-level, coverage and mutant checks pass at 666 ps)
+     - +15.5, +5.2, +19.0, +8.6, +13.3, +9.8
+     - 0
+     - +9.8, +9.8, +8.8, +8.8, +5.4, +4.8 (FF)
+     - none
+     - 0
+     - as runs 018, 021 and 022 (byte-identical databases)
 
 History
 -------
@@ -313,3 +323,7 @@ with the three flows side by side: 35 minutes at release 1.1, 38.3 minutes from 
 
 The testbench's core-reset sweeps were made to follow the clk period at commit 1efbfe0 and probed from 600 to
 800 ps (run 025), and the grade's four pending items were taken out at 2660745.
+
+Release 1.2 is commit 50e728e. From a clean clone of it with the lock beside it, the release run of all six
+databases ended SIGNOFF PASS for each, with its lock check, and the project's checks passed on all six (run
+026, 238.6 minutes, a peak of 32.9 GB). The six databases were byte-identical to those of run 024.
