@@ -326,4 +326,6 @@ The testbench's core-reset sweeps were made to follow the clk period at commit 1
 
 Release 1.2 is commit 50e728e. From a clean clone of it with the lock beside it, the release run of all six
 databases ended SIGNOFF PASS for each, with its lock check, and the project's checks passed on all six (run
-026, 238.6 minutes, a peak of 32.9 GB). The six databases were byte-identical to those of run 024.
+026, 238.6 minutes, a peak of 32.9 GB). The six databases were byte-identical to those of run 024. CI passed
+from a clean clone of b46d269, whose changes since 50e728e are documents only, with an empty HOME in 30.3
+minutes, and its three routed databases were byte-identical to the signed-off ones.

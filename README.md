@@ -19,7 +19,10 @@ Release 1.2 is commit 50e728e. From a clean clone of it, with the lock beside it
 the release bars, each with its lock check, and ran the project's checks on each (run 026, 238.6 minutes, a
 peak of 32.9 GB). All six ended **SIGNOFF PASS**, and the six databases were byte-identical to the ones
 signed off before. The sign-off figures below come from that run; the Vt shares and hold buffer counts come
-from the project's reports on the same databases (runs 018, 021 and 022).
+from the project's reports on the same databases (runs 018, 021 and 022). CI (`.ci/run`, which calls
+`make ci`) passed from a clean clone of b46d269, whose build inputs are those of release 1.2, with an empty
+HOME in 30.3 minutes, and its three routed databases were byte-identical to the signed-off ones. The commits
+after it change documents only.
 
 Each level has a closed database (the flow's routed design) and a recovered one (the leakage ECO on a copy of
 it, which swaps cells to the higher-threshold twin of the same footprint and moves no cell or wire).
