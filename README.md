@@ -71,7 +71,7 @@ SRAM timing, power and drop rest on the kit's typical-only views and are estimat
   integration notes, 1.5 GHz grade).
 - Each timing session counts the port delays from its own reference registers, so the grade's port paths read
   up to 18.2 ps differently in one-corner and two-corner sessions. The grade's leakage ECO keeps its port paths
-  25 ps above its setup margin for that reason (run 023, `make port-sessions`).
+  25 ps above its setup margin for that reason (run 023, `make port-sessions`). That floor covers setup only.
 - Two mutants survive and change nothing that a port or register shows: bit 8 of the input stage's sample
   index (all levels), and, at six lanes, control mutant 102 on lane 5's pipeline clock gate (specification,
   Known limits).
