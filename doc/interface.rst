@@ -117,7 +117,7 @@ Register map
 Offset      Name              Access  Reset         Contents
 ==========  ================  ======  ============  ============================================
 0x000       ``ID``            RO      0x4B454341    "KECA"
-0x004       ``CONTROL``       RW      0x00000001    Bit 0 ``CANCEL``
+0x004       ``CONTROL``       RW      0x00000001    Bit 0 ``CANCEL``, bit 1 ``HOLD``
 0x008       ``DIAG_LOAD``     RW      0x3F800000    FP32 diagonal load (1.0)
 0x00C       ``STATUS``        W1C/RO  0x00000000    Sticky flags and ``FAIL_COLUMN``
 0x010       ``LANES``         RO      LANES         The lane count
@@ -129,7 +129,10 @@ Bits that the map does not name read 0 and ignore writes. ``BATCH_COUNT`` wraps 
 ``SOLVE_CYCLES`` saturates at 65,535.
 
 ``CANCEL`` at 1 subtracts the weighted basis. At 0 the batch's weights are zero and no weight flag is raised,
-but a pivot failure is still reported. ``DIAG_LOAD`` is added to the real part of each Gram diagonal entry
+but a pivot failure is still reported. ``HOLD`` exists only in the weight hold database,
+``kodiak_eca_lanes6_hold`` (release 1.3). Up to release 1.2 bit 1 is reserved, reads 0 and ignores writes, so
+software written for those releases that writes 0xFFFFFFFF to ``CONTROL`` sets ``HOLD`` on release 1.3. Write
+0x1 to cancel without a hold. ``DIAG_LOAD`` is added to the real part of each Gram diagonal entry
 under the solve unit's FP32 rules, so a subnormal value acts as zero.
 
 ===========  ==================  ======  ===================================================
@@ -143,6 +146,36 @@ Bits         Field               Access  Set by
 
 The three flags of ``STATUS`` are sticky. Writing 1 to a flag clears it, and writing 0 leaves it.
 ``FAIL_COLUMN`` changes only with a new pivot failure.
+
+Weight hold
+-----------
+
+``HOLD`` stops the canceller from adapting, for example while a target crosses the direct path and would
+otherwise be partly cancelled by weights fitted to it. A batch takes ``HOLD`` together with ``CANCEL``. A batch
+with both bits at 1 is read out and solved as usual and reports ``PIVOT_FAIL``, ``FAIL_COLUMN``,
+``SOLVE_CYCLES`` and ``BATCH_COUNT`` as usual. When an adapted set stands behind it, the batch delivers no
+weights and raises neither ``NONFINITE`` nor ``WEIGHT_SAT``, and its output is cancelled with the weights that
+the previous batch used.
+
+An adapted set stands when the last batch that delivered weights delivered its own solved weights. A core
+reset, a batch with ``CANCEL`` at 0 and a batch whose weights were zeroed by a pivot failure or a non-finite
+value clear it. A held batch with no adapted set behind it delivers its own weights like an unheld batch, so
+a hold never leaves the direct path uncancelled.
+
+==========  ========  ============  ==========================  ============  =========================
+``CANCEL``  ``HOLD``  Adapted set   Output cancelled with       Weight flags  Adapted set afterwards
+==========  ========  ============  ==========================  ============  =========================
+0           0 or 1    any           nothing (output = input)    none          cleared
+1           0         any           the batch's own weights     as solved     stands, cleared if zeroed
+1           1         none          the batch's own weights     as solved     stands, cleared if zeroed
+1           1         stands        the previous batch's set    none          unchanged
+==========  ========  ============  ==========================  ============  =========================
+
+The done timing and the solve latency are the same for a held batch. ``HOLD`` acts from the first batch
+whose first sample is accepted after the write reaches PENDING (see below), so the tracker must set it one
+batch period plus 8 pclk and 12 clk cycles before a target can reach the basis's cells. The sink sees batch
+boundaries only through ``m_axis_tlast``, which ends a batch's output about one batch period after its first
+sample. ``CONTROL`` is one register, so write both bits together. The last write of either bit wins.
 
 Configuration and status timing
 ===============================
@@ -297,5 +330,5 @@ What a core reset loses
 
 A core reset loses the beats in the input FIFO, the sums of the partial batch, any batch in read-out, solve or
 apply with its status event where that had not been sent, the output beats not yet taken, both weight sets,
-the delay-line history and the PENDING configuration. It keeps the APB registers, the sticky flags and the
-counts. The outputs after the reset are those of a fresh design fed from its first sample on.
+the delay-line history, the PENDING configuration and, in the weight hold database, the adapted set. It
+keeps the APB registers, the sticky flags and the counts. The outputs after the reset are those of a fresh design fed from its first sample on.

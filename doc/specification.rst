@@ -357,7 +357,7 @@ Configuration in force
 A batch uses the configuration (``CANCEL`` and ``DIAG_LOAD``) that the core adopts in the cycle in which the
 batch's first sample is accepted at ``s_axis``. The core adopts whatever its PENDING register holds then, and
 the batch keeps that configuration through its solve and apply. A write in mid-batch therefore applies from
-the next batch on.
+the next batch on. In the weight hold database ``HOLD`` is adopted with them.
 
 Measured figures
 ----------------
@@ -816,6 +816,44 @@ transfer leaves the register block a fixed time after the aligned pclk edge, so 
 start by that time counted in clk cycles and gives each sweep the trials that cover the time of 16 trials at
 709 ps. At 666 ps the sweeps start at 13 and 58 clk cycles with 18 trials, and both reach the first cycle
 allowed in trial 8. At 709 ps they are the released sweeps. The RTL and its crossing are the derivative's.
+
+Weight hold ECO
+===============
+
+Release 1.3 adds ``HOLD`` (``CONTROL`` bit 1) to the six-lane derivative's recovered database as a functional
+ECO, ``kodiak_eca_lanes6_hold``, so that the chip keeps the signed-off layout apart from a few cells and their
+wires. Release 1.0, the derivative and its 1.5 GHz grade keep the released function, and their RTL, benches and
+vectors stay as released. The Kodiak-ECA interface gives the function (Weight hold) and the lead time of a
+write.
+
+``HOLD`` follows ``CANCEL`` through every register that carries it, and each new register stands beside its
+``CANCEL`` twin, under the twin's clock gate where it has one.
+
+========================  ==================  ==============================================================
+Register                  Unit                Function
+========================  ==================  ==============================================================
+``control_hold``          Register block      ``CONTROL`` bit 1, reset 0 by the APB reset
+``snapshot_hold``         Config crossing     Snapshot beside ``snapshot_cancel``, never reset
+``config_hold``           Config crossing     PENDING, 0 in a core reset and reloaded like ``config_cancel``
+``accepted_hold``         Stream input        Taken at a batch's first sample
+``load_hold``             Batch control       Kept with the batch until its read-out
+``bank_hold[1:0]``        Solve unit          Kept with the batch's matrix bank
+``solve_hold``            Solve unit          Taken with ``solve_cancel`` when the solve starts
+``adapted``               Solve unit          An adapted set stands, under the status gate
+========================  ==================  ==============================================================
+
+A batch is held when ``solve_hold``, ``solve_cancel`` and ``adapted`` are all 1. A held batch's weight beats
+are solved and converted as usual, but ``weight_valid`` stays 0, so the apply lanes' pending sets keep the
+previous batch's weights, and ``weights_done`` still comes in the same cycle and hands that set to the apply.
+``NONFINITE`` and ``WEIGHT_SAT`` are cleared in a held batch's status, while ``PIVOT_FAIL``, ``FAIL_COLUMN``,
+``SOLVE_CYCLES`` and ``BATCH_COUNT`` are as usual. At the last weight beat of an unheld batch ``adapted``
+takes 1 when the batch delivers its own weights and 0 when it delivers zeros, and a held batch leaves it. A
+core reset clears it. ``CANCEL`` at 0 forces zero weights, so such a batch is never held.
+
+The change is a patch in ``eco/`` to the RTL, the model, the vector generator and the benches. Make applies it
+to a copy of the project in ``build/lanes6_hold/``, synthesizes the copy for the equivalence check, and runs a
+script on the recovered database that adds the registers and their gates, stitches each new register into its
+twin's scan chain and routes only the nets that it adds or reconnects.
 
 Vt rules and leakage recovery
 =============================
