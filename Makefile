@@ -271,18 +271,21 @@ doc/layout.png doc/layout_lanes6.png doc/layout_lanes6_1500.png: $(LAYOUT_PICTUR
 	convert $(LAYOUT_PICTURE) -resize 600x -colors 64 $@
 
 # Register block and crossings, tested alone
-REGISTERS_BENCH_FILES = tb/apb_registers_tb.sv rtl/apb_registers.sv rtl/config_crossing.sv rtl/status_crossing.sv \
-	rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v
+# UNIT_ROOT and UNIT_WORK name another copy of the sources and its build folder (the weight hold ECO's).
+UNIT_ROOT ?= .
+UNIT_WORK ?= build/unit
+REGISTERS_BENCH_FILES = $(addprefix $(UNIT_ROOT)/,tb/apb_registers_tb.sv rtl/apb_registers.sv rtl/config_crossing.sv \
+	rtl/status_crossing.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v)
 REGISTERS_SEEDS = 1 2 3 4
 
 unit-registers:
-	mkdir -p build/unit
+	mkdir -p $(UNIT_WORK)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module apb_registers_tb \
-		-Mdir build/unit/registers $(REGISTERS_BENCH_FILES) > build/unit/registers.log 2>&1
+		-Mdir $(UNIT_WORK)/registers $(REGISTERS_BENCH_FILES) > $(UNIT_WORK)/registers.log 2>&1
 	@for seed in $(REGISTERS_SEEDS); do \
 		for test in random same apb core both; do \
 			echo "registers: seed $$seed test $$test"; \
-			result=$$(build/unit/registers/Vapb_registers_tb +seed=$$seed +test=$$test +verilator+rand+reset+2 \
+			result=$$($(UNIT_WORK)/registers/Vapb_registers_tb +seed=$$seed +test=$$test +verilator+rand+reset+2 \
 				+verilator+seed+$$seed 2>&1); \
 			if ! echo "$$result" | grep -q '^BENCH PASS' || echo "$$result" | grep -q 'BENCH FAIL'; then \
 				echo "$$result" | grep -E 'ERROR|BENCH' | head -5; echo "registers: FAIL"; exit 1; \
@@ -293,22 +296,23 @@ unit-registers:
 
 # Solve unit, tested alone against the model
 # The cases are written from the model at each run into the build folder.
-SOLVE_BENCH_FILES = tb/solve_unit_tb.sv rtl/solve_unit.sv rtl/solve_loader.sv rtl/solve_pivot.sv rtl/matrix_bank.sv \
-	rtl/row_file.sv rtl/fp32_add.sv rtl/fp32_multiply.sv rtl/fp32_reciprocal.sv rtl/fp32_sqrt.sv rtl/int48_to_fp32.sv \
-	rtl/weight_convert.sv rtl/sram_256x64.sv rtl/clock_gate.sv tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v
+SOLVE_BENCH_FILES = $(addprefix $(UNIT_ROOT)/,tb/solve_unit_tb.sv rtl/solve_unit.sv rtl/solve_loader.sv rtl/solve_pivot.sv \
+	rtl/matrix_bank.sv rtl/row_file.sv rtl/fp32_add.sv rtl/fp32_multiply.sv rtl/fp32_reciprocal.sv rtl/fp32_sqrt.sv \
+	rtl/int48_to_fp32.sv rtl/weight_convert.sv rtl/sram_256x64.sv rtl/clock_gate.sv tb/models/fakeram_256x64.v \
+	tb/models/ICGx1_ASAP7_75t_R.v)
 SOLVE_SEEDS = 1 2
 
 .PHONY: unit-solve
 unit-solve:
-	@rm -rf build/unit/solve && mkdir -p build/unit/solve
-	@$(PYTHON) tests/solve_unit/generate_cases.py --out build/unit/solve || { echo "solve: FAIL"; exit 1; }
+	@rm -rf $(UNIT_WORK)/solve && mkdir -p $(UNIT_WORK)/solve
+	@$(PYTHON) $(UNIT_ROOT)/tests/solve_unit/generate_cases.py --out $(UNIT_WORK)/solve || { echo "solve: FAIL"; exit 1; }
 	@echo "solve: building the bench"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module solve_unit_tb \
-		-Mdir build/unit/solve/obj $(SOLVE_BENCH_FILES) > build/unit/solve/build.log 2>&1 || \
-		{ grep -m 10 '%Error' build/unit/solve/build.log; echo "solve: FAIL"; exit 1; }
+		-Mdir $(UNIT_WORK)/solve/obj $(SOLVE_BENCH_FILES) > $(UNIT_WORK)/solve/build.log 2>&1 || \
+		{ grep -m 10 '%Error' $(UNIT_WORK)/solve/build.log; echo "solve: FAIL"; exit 1; }
 	@for seed in $(SOLVE_SEEDS); do \
-		log=build/unit/solve/seed$$seed.log; \
-		build/unit/solve/obj/Vsolve_unit_tb +cases=build/unit/solve +seed=$$seed > $$log 2>&1; \
+		log=$(UNIT_WORK)/solve/seed$$seed.log; \
+		$(UNIT_WORK)/solve/obj/Vsolve_unit_tb +cases=$(UNIT_WORK)/solve +seed=$$seed > $$log 2>&1; \
 		grep -E '^(solve|ERROR|BENCH)' $$log; \
 		if ! grep -q '^BENCH PASS' $$log || grep -qE 'BENCH FAIL|%Error' $$log; then echo "solve: FAIL"; exit 1; fi; \
 	done

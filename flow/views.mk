@@ -38,56 +38,59 @@ VIEWS_recovered_GDS = $(ECO_GDS)
 VIEWS_recovered_CONFIG = $(LEAKAGE_CONFIG)
 VIEWS_recovered_SIGNOFF = $(SIGNOFF_OUT)/leakage
 
+# Each set's folder and drop-in check, which another set may give differently
+$(foreach set,$(VIEWS_SETS),$(eval VIEWS_$(set)_OUT = $(VIEWS_DIR)/$(set)))
+$(foreach set,$(VIEWS_SETS),$(eval VIEWS_$(set)_DROP_IN_ARGUMENTS = $(VIEWS_DROP_IN_ARGUMENTS)))
+
 .PHONY: views views-check-fault $(addprefix views-,$(VIEWS_SETS))
 views: $(addprefix views-,$(VIEWS_SETS))
 
 # Views of one database
 # views_set: $(1) closed or recovered
 define views_set
-VIEWS_$(1)_OUT = $(VIEWS_DIR)/$(1)
 VIEWS_$(1)_MODES := $$(shell $(PYTHON) scripts/check_views.py modes $(VIEWS_$(1)_CONFIG))
 VIEWS_$(1)_INPUTS = $(VIEWS_$(1)_GDS) $(VIEWS_$(1)_DB) $(VIEWS_$(1)_DEF) $(VIEWS_$(1)_CONFIG)
 VIEWS_$(1)_ENV = VIEWS_DB=$(abspath $(VIEWS_$(1)_DB)) VIEWS_MACRO_LIBS='$(MACRO_LIBS)'
 
-views-$(1): $(VIEWS_DIR)/$(1)/check.log
+views-$(1): $(VIEWS_$(1)_OUT)/check.log
 
 # Copy the GDS
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP).gds: $$(VIEWS_$(1)_INPUTS)
+$(VIEWS_$(1)_OUT)/$(DESIGN_TOP).gds: $$(VIEWS_$(1)_INPUTS)
 	@echo "views: $(1), GDS from $(VIEWS_$(1)_GDS)"
 	mkdir -p $$(@D)
 	cp $(VIEWS_$(1)_GDS) $$@
 
 # Write the abstract and both netlists
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_pg.v &: \
+$(VIEWS_$(1)_OUT)/$(DESIGN_TOP).lef $(VIEWS_$(1)_OUT)/$(DESIGN_TOP).v $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_pg.v &: \
 		$$(VIEWS_$(1)_INPUTS) $(VIEWS_SOURCE)/views_layout.tcl
 	@echo "views: $(1), abstract and netlists"
-	mkdir -p $(VIEWS_DIR)/$(1)/logs
+	mkdir -p $(VIEWS_$(1)_OUT)/logs
 	$$(call run_views_script,$(VIEWS_SOURCE)/views_layout.tcl,$$(VIEWS_$(1)_ENV) \
-		VIEWS_LEF=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef) \
-		VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).v) \
-		VIEWS_PG_NETLIST=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_pg.v),$(VIEWS_DIR)/$(1)/logs/layout.log)
+		VIEWS_LEF=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP).lef) \
+		VIEWS_NETLIST=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP).v) \
+		VIEWS_PG_NETLIST=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_pg.v),$(VIEWS_$(1)_OUT)/logs/layout.log)
 
 # Extract the parasitics
 # The kit's rules hold one model, so the FF file is a copy of the SS extraction.
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef: $$(VIEWS_$(1)_INPUTS) $(VIEWS_SOURCE)/views_parasitics.tcl
+$(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef: $$(VIEWS_$(1)_INPUTS) $(VIEWS_SOURCE)/views_parasitics.tcl
 	@echo "views: $(1), parasitics"
-	mkdir -p $(VIEWS_DIR)/$(1)/logs
+	mkdir -p $(VIEWS_$(1)_OUT)/logs
 	$$(call run_views_script,$(VIEWS_SOURCE)/views_parasitics.tcl,$$(VIEWS_$(1)_ENV) \
-		VIEWS_RULES=$(VIEWS_RULES) VIEWS_SPEF=$$(abspath $$@),$(VIEWS_DIR)/$(1)/logs/parasitics.log)
+		VIEWS_RULES=$(VIEWS_RULES) VIEWS_SPEF=$$(abspath $$@),$(VIEWS_$(1)_OUT)/logs/parasitics.log)
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ff.spef: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef
+$(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ff.spef: $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef
 	cp $$< $$@
 
 # Check the views against each other, the documents and sign-off
-$(VIEWS_DIR)/$(1)/check.log: $(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_TOP),.gds .lef .v _pg.v _ss.spef _ff.spef) \
-		$(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_MODEL_LIBS)) \
-		$$(foreach mode,$$(VIEWS_$(1)_MODES),$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_$$(mode).sdc) \
+$(VIEWS_$(1)_OUT)/check.log: $(addprefix $(VIEWS_$(1)_OUT)/$(DESIGN_TOP),.gds .lef .v _pg.v _ss.spef _ff.spef) \
+		$(addprefix $(VIEWS_$(1)_OUT)/,$(VIEWS_MODEL_LIBS)) \
+		$$(foreach mode,$$(VIEWS_$(1)_MODES),$(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_$$(mode).sdc) \
 		scripts/check_views.py doc/interface.rst doc/specification.rst $(VIEWS_DROP_IN) \
 		$$(foreach mode,$(VIEWS_MODEL_MODES),$$(wildcard $(VIEWS_$(1)_SIGNOFF)/timing/$$(mode)/*/sta.tsv))
 	@echo "views: $(1), check"
-	$(PYTHON) scripts/check_views.py check --views $(VIEWS_DIR)/$(1) --def $(VIEWS_$(1)_DEF) \
+	$(PYTHON) scripts/check_views.py check --views $(VIEWS_$(1)_OUT) --def $(VIEWS_$(1)_DEF) \
 		--gds $(VIEWS_$(1)_GDS) --modes $$(VIEWS_$(1)_MODES) --model-sdc $(VIEWS_MODEL_SDC_ARGUMENTS) \
-		--signoff $(VIEWS_$(1)_SIGNOFF) --scan-chains $(SCAN_CHAINS) --core-period $(CORE_PERIOD) $(VIEWS_DROP_IN_ARGUMENTS) > $$@.new 2>&1; \
+		--signoff $(VIEWS_$(1)_SIGNOFF) --scan-chains $(SCAN_CHAINS) --core-period $(CORE_PERIOD) $(VIEWS_$(1)_DROP_IN_ARGUMENTS) > $$@.new 2>&1; \
 		status=$$$$?; cat $$@.new; exit $$$$status
 	mv $$@.new $$@
 endef
@@ -96,17 +99,17 @@ endef
 # Each corner's model is written in a session of its own.
 # views_model: $(1) closed or recovered, $(2) mode
 define views_model
-VIEWS_$(1)_MODEL_SDC_$(2) = $(VIEWS_DIR)/$(1)/work/model_$(2).sdc
+VIEWS_$(1)_MODEL_SDC_$(2) = $(VIEWS_$(1)_OUT)/work/model_$(2).sdc
 
-$(VIEWS_DIR)/$(1)/$(VIEWS_MODEL_NAME_$(2))_ss.lib $(VIEWS_DIR)/$(1)/$(VIEWS_MODEL_NAME_$(2))_ff.lib: \
-		$(VIEWS_DIR)/$(1)/$(VIEWS_MODEL_NAME_$(2))_%.lib: $$(VIEWS_$(1)_INPUTS) $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef \
+$(VIEWS_$(1)_OUT)/$(VIEWS_MODEL_NAME_$(2))_ss.lib $(VIEWS_$(1)_OUT)/$(VIEWS_MODEL_NAME_$(2))_ff.lib: \
+		$(VIEWS_$(1)_OUT)/$(VIEWS_MODEL_NAME_$(2))_%.lib: $$(VIEWS_$(1)_INPUTS) $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef \
 		$$(VIEWS_$(1)_MODEL_SDC_$(2)) $(VIEWS_SOURCE)/views_model.tcl
 	@echo "views: $(1), $(2) $$* timing model"
 	$$(call run_views_script,$(VIEWS_SOURCE)/views_model.tcl,$$(VIEWS_$(1)_ENV) VIEWS_MODE=$(2) \
 		VIEWS_CORNER=$$(shell echo $$* | tr a-z A-Z) VIEWS_LIBS='$$(VIEWS_LIBS_$$*)' \
-		VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef) \
+		VIEWS_SPEF=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef) \
 		VIEWS_MODEL_SDC=$$(abspath $$(VIEWS_$(1)_MODEL_SDC_$(2))) VIEWS_LIBRARY=$(VIEWS_MODEL_NAME_$(2))_$$* \
-		VIEWS_MODEL=$$(abspath $$@),$(VIEWS_DIR)/$(1)/logs/model_$(2)_$$*.log)
+		VIEWS_MODEL=$$(abspath $$@),$(VIEWS_$(1)_OUT)/logs/model_$(2)_$$*.log)
 endef
 
 # Standalone constraints of one mode
@@ -117,18 +120,18 @@ define views_mode
 VIEWS_$(1)_SDC_$(2) := $$(shell $(PYTHON) scripts/check_views.py sdc-files $(VIEWS_$(1)_CONFIG) $(2))
 VIEWS_$(1)_VARIABLES_$(2) := $$(shell $(PYTHON) scripts/check_views.py mode-variables $(VIEWS_$(1)_CONFIG) $(2))
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_$(2).sdc $(if $(filter $(2),$(VIEWS_MODEL_MODES)),$(VIEWS_$(1)_MODEL_SDC_$(2))) &: \
-		$$(VIEWS_$(1)_INPUTS) $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef $$(VIEWS_$(1)_SDC_$(2)) $$(wildcard constraints/*.sdc) \
+$(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_$(2).sdc $(if $(filter $(2),$(VIEWS_MODEL_MODES)),$(VIEWS_$(1)_MODEL_SDC_$(2))) &: \
+		$$(VIEWS_$(1)_INPUTS) $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef $$(VIEWS_$(1)_SDC_$(2)) $$(wildcard constraints/*.sdc) \
 		$(VIEWS_SOURCE)/views_constraints.tcl
 	@echo "views: $(1), $(2) constraints"
-	mkdir -p $(VIEWS_DIR)/$(1)/work
+	mkdir -p $(VIEWS_$(1)_OUT)/work
 	$$(call run_views_script,$(VIEWS_SOURCE)/views_constraints.tcl,$$(VIEWS_$(1)_ENV) VIEWS_MODE=$(2) \
 		VIEWS_SDC_FILES='$$(VIEWS_$(1)_SDC_$(2))' VIEWS_MODE_VARIABLES='$$(VIEWS_$(1)_VARIABLES_$(2))' \
 		VIEWS_LIBS_SS='$(VIEWS_LIBS_ss)' VIEWS_LIBS_FF='$(VIEWS_LIBS_ff)' \
-		VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.spef) \
-		VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_$(2).sdc) \
+		VIEWS_SPEF=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_ss.spef) \
+		VIEWS_SDC=$(abspath $(VIEWS_$(1)_OUT)/$(DESIGN_TOP)_$(2).sdc) \
 		$(if $(filter $(2),$(VIEWS_MODEL_MODES)),VIEWS_MODEL_SDC=$(abspath $(VIEWS_$(1)_MODEL_SDC_$(2)))),\
-		$(VIEWS_DIR)/$(1)/logs/constraints_$(2).log)
+		$(VIEWS_$(1)_OUT)/logs/constraints_$(2).log)
 endef
 
 # Views of the block to replace, from its own build configuration
