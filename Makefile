@@ -73,6 +73,7 @@ include tools/verify.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/grid.mk
+include flow/hold.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci model-check cases-check bench early floorplan-check layout-check signoff clean unit-registers vt-mix \
@@ -166,7 +167,7 @@ worst-paths: $(FINAL_GDS)
 	$(PYTHON) scripts/worst_paths.py excerpt --timing $(SIGNOFF_OUT)/full/timing --work $(WORST_PATHS_WORK) \
 		--out $(FLOW_WORK)/worst_paths.txt
 
-# Whole sign-off of all six databases, then the project's own checks on each
+# Whole sign-off of all seven databases, then the project's own checks on each
 # The three layouts and their ECOs are built first, two at a time under make -j2. The six-lane sign-offs then run
 # one after another, with the five-lane ones and their checks beside them, so that no two six-lane sign-offs run
 # at once (each takes about 20 GB at four jobs). The six-lane checks run last, the derivative's before the
@@ -181,18 +182,30 @@ signoff: databases
 	status=0; \
 	$(MAKE) -k signoff-six-lanes signoff-five-lanes || status=1; \
 	$(MAKE) -k signoff-checks-lanes6 || status=1; \
+	$(MAKE) -k signoff-checks-hold || status=1; \
 	$(MAKE) -k signoff-checks-lanes6_1500 || status=1; \
 	exit $$status
 
 signoff-six-lanes:
-	$(MAKE) -k -j1 signoff-closed-lanes6 signoff-recovered-lanes6 signoff-closed-lanes6_1500 signoff-recovered-lanes6_1500
+	$(MAKE) -k -j1 signoff-closed-lanes6 signoff-recovered-lanes6 signoff-hold signoff-closed-lanes6_1500 \
+		signoff-recovered-lanes6_1500
 
 signoff-five-lanes:
 	$(MAKE) -k -j1 signoff-closed-lanes5 signoff-recovered-lanes5 signoff-checks-lanes5
 
-databases: $(addprefix database-,$(CONFIGURATIONS))
+databases: $(addprefix database-,$(CONFIGURATIONS)) database-hold
 database-lanes%:
 	$(call configuration_make,lanes$*) final picture eco
+
+# The weight hold ECO starts from the derivative's recovered database
+database-hold: database-lanes6
+	$(call configuration_make,lanes6) hold-synth hold-eco
+
+signoff-hold:
+	$(call configuration_make,lanes6) hold-signoff
+
+signoff-checks-hold:
+	$(call configuration_make,lanes6) hold-units hold-checks hold-views
 
 # A pattern rule with several targets makes them all at once, so each step has a rule of its own
 signoff-closed-lanes%:
@@ -251,6 +264,7 @@ layout-chains: $(FINAL_GDS)
 # make signoff alone.
 ci: model-check cases-check unit-registers unit-solve bench
 	$(call configuration_make,lanes6) bench BENCH_GROUPS=lock,design,bench
+	$(call configuration_make,lanes6) hold-source hold-units hold-bench
 	$(call configuration_make,lanes6_1500) bench BENCH_GROUPS=lock,design,bench
 	$(MAKE) -j3 $(addprefix ci-layout-,$(CONFIGURATIONS))
 

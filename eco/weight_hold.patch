@@ -420,6 +420,441 @@ index 05d7a81..3638544 100644
          accepted_diag_load <= config_diag_load;
      end
  
+diff --git a/tb/apb_registers_tb.sv b/tb/apb_registers_tb.sv
+index f4149e2..e574d80 100644
+--- a/tb/apb_registers_tb.sv
++++ b/tb/apb_registers_tb.sv
+@@ -29,6 +29,7 @@ module apb_registers_tb;
+     logic scan_en = 1'b0;
+     logic config_valid;
+     logic config_cancel;
++    logic config_hold;
+     logic [31:0] config_diag_load;
+     logic status_event = 1'b0;
+     logic status_pivot_fail = 1'b0;
+@@ -44,7 +45,8 @@ module apb_registers_tb;
+         .pclk(pclk), .apb_reset(apb_reset), .paddr(paddr), .psel(psel), .penable(penable), .pwrite(pwrite),
+         .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr),
+         .clk(clk), .core_reset(core_reset), .scan_en(scan_en),
+-        .config_valid(config_valid), .config_cancel(config_cancel), .config_diag_load(config_diag_load),
++        .config_valid(config_valid), .config_cancel(config_cancel), .config_hold(config_hold),
++        .config_diag_load(config_diag_load),
+         .status_event(status_event), .status_pivot_fail(status_pivot_fail), .status_fail_column(status_fail_column),
+         .status_nonfinite(status_nonfinite), .status_weight_sat(status_weight_sat),
+         .status_solve_cycles(status_solve_cycles)
+@@ -116,6 +118,7 @@ module apb_registers_tb;
+ 
+     // ---------------------------------------------------------------- register model (pclk)
+     logic m_cancel;
++    logic m_hold;
+     logic [31:0] m_diag;
+     logic m_pivot, m_nonfinite, m_sat;
+     logic [4:0] m_column;
+@@ -125,7 +128,7 @@ module apb_registers_tb;
+     int same_cycle_clears = 0;
+ 
+     // Configuration history: every register state that the core may adopt
+-    logic [32:0] history [$];
++    logic [33:0] history [$];
+     longint history_time [$];
+     int adopted = 0;
+ 
+@@ -144,7 +147,7 @@ module apb_registers_tb;
+         if (address[11:5] != 0) return 32'd0;
+         case (address[4:2])
+             3'd0: return 32'h4B454341;
+-            3'd1: return {31'd0, m_cancel};
++            3'd1: return {30'd0, m_hold, m_cancel};
+             3'd2: return m_diag;
+             3'd3: return {19'd0, m_column, 5'd0, m_sat, m_nonfinite, m_pivot};
+             3'd4: return 32'd6;
+@@ -162,8 +165,8 @@ module apb_registers_tb;
+         logic write;
+         logic received;
+         logic [2:0] clear;
+-        logic [32:0] previous_state;
+-        previous_state = {m_cancel, m_diag};
++        logic [33:0] previous_state;
++        previous_state = {m_hold, m_cancel, m_diag};
+         received = dut.event_received;
+ 
+         // Expected outputs for the next cycle
+@@ -177,19 +180,20 @@ module apb_registers_tb;
+ 
+         if (apb_reset) begin
+             m_cancel = 1'b1;
++            m_hold = 1'b0;
+             m_diag = 32'h3F800000;
+             {m_pivot, m_nonfinite, m_sat} = '0;
+             m_column = '0;
+             m_cycles = '0;
+             m_count = '0;
+-            if (history.size() == 0 || history[$] != {m_cancel, m_diag}) begin
+-                history.push_back({m_cancel, m_diag});
++            if (history.size() == 0 || history[$] != {m_hold, m_cancel, m_diag}) begin
++                history.push_back({m_hold, m_cancel, m_diag});
+                 history_time.push_back($time);
+             end
+         end else begin
+             write = psel && penable && pwrite && mapped(paddr);
+             clear = (write && paddr[4:2] == 3'd3) ? pwdata[2:0] : 3'd0;
+-            if (write && paddr[4:2] == 3'd1) m_cancel = pwdata[0];
++            if (write && paddr[4:2] == 3'd1) {m_hold, m_cancel} = pwdata[1:0];
+             if (write && paddr[4:2] == 3'd2) m_diag = pwdata;
+             if (received && (clear & {dut.message_weight_sat, dut.message_nonfinite, dut.message_pivot_fail}) != 0) begin
+                 same_cycle_clears++;
+@@ -203,7 +207,7 @@ module apb_registers_tb;
+                 m_count = m_count + 16'd1;
+             end
+             if (write && (paddr[4:2] == 3'd1 || paddr[4:2] == 3'd2)) begin
+-                history.push_back({m_cancel, m_diag});
++                history.push_back({m_hold, m_cancel, m_diag});
+                 history_time.push_back($time);
+             end
+         end
+@@ -225,7 +229,7 @@ module apb_registers_tb;
+         if (!(psel && penable && !pwrite) && prdata !== 0) fail("prdata not zero outside a read access");
+         if (!(psel && penable) && pslverr !== 1'b0) fail("pslverr outside an access phase");
+         if (!apb_reset) begin
+-            if (dut.control_cancel !== m_cancel || dut.diag_load !== m_diag) fail($sformatf("configuration registers %b %h differ from the model %b %h", dut.control_cancel, dut.diag_load, m_cancel, m_diag));
++            if (dut.control_hold !== m_hold || dut.control_cancel !== m_cancel || dut.diag_load !== m_diag) fail($sformatf("configuration registers %b %b %h differ from the model %b %b %h", dut.control_hold, dut.control_cancel, dut.diag_load, m_hold, m_cancel, m_diag));
+             if ({dut.pivot_fail, dut.nonfinite, dut.weight_sat} !== {m_pivot, m_nonfinite, m_sat}) fail("sticky flags differ from the model");
+             if (dut.fail_column !== m_column || dut.solve_cycles !== m_cycles || dut.batch_count !== m_count) fail("column, cycles or count differ from the model");
+         end
+@@ -321,13 +325,13 @@ module apb_registers_tb;
+ 
+     logic previous_reset = 1'b0;
+     logic previous_valid = 1'b0;
+-    logic [32:0] previous_value = '0;
++    logic [33:0] previous_value = '0;
+ 
+     bit core_reset_seen = 0;
+ 
+     always @(negedge clk) begin
+-        logic [32:0] value;
+-        value = {config_cancel, config_diag_load};
++        logic [33:0] value;
++        value = {config_hold, config_cancel, config_diag_load};
+         if (core_reset === 1'b1 && previous_reset === 1'b1) core_reset_seen = 1;
+         if (!core_reset_seen) begin
+             previous_reset = core_reset;
+@@ -426,8 +430,8 @@ module apb_registers_tb;
+         #(Quiet);
+         @(posedge pclk);
+         #1;
+-        if (config_valid !== 1'b1 || {config_cancel, config_diag_load} !== {m_cancel, m_diag}) begin
+-            fail($sformatf("%s: core holds %b %b %h, registers %b %h", where, config_valid, config_cancel, config_diag_load, m_cancel, m_diag));
++        if (config_valid !== 1'b1 || {config_hold, config_cancel, config_diag_load} !== {m_hold, m_cancel, m_diag}) begin
++            fail($sformatf("%s: core holds %b %b %b %h, registers %b %b %h", where, config_valid, config_hold, config_cancel, config_diag_load, m_hold, m_cancel, m_diag));
+         end
+         check_events_delivered();
+     endtask
+diff --git a/tb/kodiak_eca_tb.sv b/tb/kodiak_eca_tb.sv
+index 2d1c3cf..6d2ec7b 100644
+--- a/tb/kodiak_eca_tb.sv
++++ b/tb/kodiak_eca_tb.sv
+@@ -102,6 +102,7 @@ module kodiak_eca_tb;
+ 
+   // Run settings
+   string test_name = "workload";
++  string cases_folder = "tests/cases/";
+   int seed = 1;
+   real clk_period = 0.709;
+   bit pclk_jitter = 1'b0;
+@@ -238,13 +239,21 @@ module kodiak_eca_tb;
+     return batch_words[batch][32];
+   endfunction
+ 
++  function automatic logic batch_hold(input int batch);
++    return batch_words[batch][33];
++  endfunction
++
++  function automatic logic batch_kept(input int batch);
++    return batch_words[batch][34];
++  endfunction
++
+   function automatic logic [15:0] batch_status(input int batch);
+     return batch_words[batch][63:48];
+   endfunction
+ 
+   // Vector loading
+   task automatic load_vectors();
+-    string folder = {"tests/cases/", test_name, "/"};
++    string folder = {cases_folder, test_name, "/"};
+     for (int b = 0; b < MAX_BATCHES; b++) begin
+       batch_words[b] = '0;
+       first_in_cycle[b] = -1;
+@@ -628,7 +637,7 @@ module kodiak_eca_tb;
+ 
+   task automatic model_write(input logic [11:0] address, input logic [31:0] data);
+     case (address[11:2])
+-      CONTROL_ADDRESS[11:2]: shadow_control = {31'b0, data[0]};
++      CONTROL_ADDRESS[11:2]: shadow_control = {30'b0, data[1:0]};
+       DIAG_LOAD_ADDRESS[11:2]: shadow_load = data;
+       STATUS_ADDRESS[11:2]: expected_flags = expected_flags & ~data[2:0];
+       default: ;
+@@ -755,8 +764,8 @@ module kodiak_eca_tb;
+   task automatic configure_for(input int batch);
+     bit wrote = 1'b0;
+     apb_acquire();
+-    if (batch_cancel(batch) !== shadow_control[0]) begin
+-      apb_write_raw(CONTROL_ADDRESS, {31'b0, batch_cancel(batch)});
++    if ({batch_hold(batch), batch_cancel(batch)} !== shadow_control[1:0]) begin
++      apb_write_raw(CONTROL_ADDRESS, {30'b0, batch_hold(batch), batch_cancel(batch)});
+       wrote = 1'b1;
+     end
+     if (batch_load(batch) !== shadow_load) begin
+@@ -1491,10 +1500,85 @@ module kodiak_eca_tb;
+     end
+   endtask
+ 
++  // Holds of one and of three batches, written between batches and in mid-batch, then both resets with HOLD set
++  task automatic run_weight_hold();
++    int position;
++    int reset_batch;
++    start_run(20, 5);
++    check_all_registers();
++    clear_after_event = 1'b1;
++    tracking = 1'b1;
++    begin_segment(0, 1'b0);
++    fork
++      feed_segment(0, 1'b0);
++      log_weight_sets();
++    join_none
++
++    // Set HOLD in mid-batch 2, so that batch 3 is the first held
++    wait (in_next >= 2 * BATCH + 200);
++    apb_write(CONTROL_ADDRESS, {30'b0, batch_hold(3), batch_cancel(3)});
++    position = in_next - 2 * BATCH;
++    $display("CONTROL.HOLD = %0d written for batch 3 at sample %0d of batch 2", batch_hold(3), position);
++    check_register(CONTROL_ADDRESS);
++
++    // Clear it late in batch 5, so that batch 6 is the first unheld
++    late_write(5, CONTROL_ADDRESS, {30'b0, batch_hold(6), batch_cancel(6)});
++
++    // Reset the core with HOLD set while the last batch of the first segment is emitted
++    reset_batch = segment_first[1] - 1;
++    wait (out_next >= reset_batch * BATCH + BATCH / 2 && event_batch > reset_batch);
++    pause_tracking();
++    $display("core reset of 16 cycles with CONTROL %0h, at output %0d of batch %0d", shadow_control,
++             out_next - reset_batch * BATCH, reset_batch);
++    reset_core(16, 1, 1'b0);
++    check_register(CONTROL_ADDRESS);
++    tracking = 1'b1;
++    fork
++      feed_segment(1, 1'b0);
++    join_none
++
++    // Reset the register block with HOLD set in mid-batch, which clears HOLD for the next batch
++    reset_batch = segment_first[1] + 1;
++    wait (in_next >= reset_batch * BATCH + 400 && event_batch >= reset_batch);
++    pause_tracking();
++    $display("APB reset of 4 cycles with CONTROL %0h, at sample %0d of batch %0d", shadow_control,
++             in_next - reset_batch * BATCH, reset_batch);
++    apb_busy = 1'b1;
++    reset_apb(4);
++    model_apb_reset();
++    apb_idle_time = -1.0;
++    apb_wait_settled();
++    apb_release();
++    check_all_registers();
++    tracking = 1'b1;
++    wait_segment_done();
++  endtask
++
++  // Log the weight set that each batch is cancelled with, as its status arrives
++  task automatic log_weight_sets();
++    int source = -1;
++    for (int b = 0; b < batch_total; b++) begin
++      if (batch_words[b][36]) source = -1;
++      wait (event_batch > b);
++      if (batch_kept(b)) begin
++        $display("batch %0d: CANCEL %0d, HOLD %0d, held on the weights of batch %0d", b, batch_cancel(b),
++                 batch_hold(b), source);
++      end else if (!batch_cancel(b)) begin
++        $display("batch %0d: CANCEL 0, HOLD %0d, no weights", b, batch_hold(b));
++      end else if (batch_status(b)[0]) begin
++        $display("batch %0d: CANCEL 1, HOLD %0d, zero weights after a pivot failure", b, batch_hold(b));
++      end else begin
++        $display("batch %0d: CANCEL 1, HOLD %0d, its own weights", b, batch_hold(b));
++      end
++      if (!batch_kept(b)) source = b;
++    end
++  endtask
++
+   // Entry
+   initial begin
+     for (int i = 0; i < MAX_SAMPLES; i++) noise_words[i] = '0;
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("cases=%s", cases_folder));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("period_ns=%f", clk_period));
+     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+@@ -1524,6 +1608,7 @@ module kodiak_eca_tb;
+       "status_resets": run_status_resets();
+       "backpressure": run_backpressure();
+       "status_flags": run_status_flags();
++      "weight_hold": run_weight_hold();
+       default: fail({"unknown test ", test_name});
+     endcase
+     finish_run();
+diff --git a/tb/solve_unit_tb.sv b/tb/solve_unit_tb.sv
+index 0d05fd8..53ebfc8 100644
+--- a/tb/solve_unit_tb.sv
++++ b/tb/solve_unit_tb.sv
+@@ -19,6 +19,7 @@ module solve_unit_tb;
+   logic load_start = 1'b0;
+   logic [31:0] load_diag_load = '0;
+   logic load_cancel = 1'b0;
++  logic load_hold = 1'b0;
+   logic load_valid = 1'b0;
+   logic [47:0] load_sum_re = '0;
+   logic [47:0] load_sum_im = '0;
+@@ -40,6 +41,7 @@ module solve_unit_tb;
+     .load_start         (load_start),
+     .load_diag_load     (load_diag_load),
+     .load_cancel        (load_cancel),
++    .load_hold          (load_hold),
+     .load_valid         (load_valid),
+     .load_sum_re        (load_sum_re),
+     .load_sum_im        (load_sum_im),
+@@ -67,6 +69,8 @@ module solve_unit_tb;
+   // Solves in flight, oldest first
+   int pending_case [$];
+   longint pending_last_beat [$];
++  bit pending_hold [$];
++  bit adapted = 1'b0;
+   logic [39:0] received [WEIGHTS];
+   bit seen [WEIGHTS];
+ 
+@@ -102,13 +106,15 @@ module solve_unit_tb;
+   endtask
+ 
+   // Drive a batch: a start pulse, then the 189 sums with random gaps of up to max_gap cycles
+-  task automatic send_case(input int index, input int max_gap);
++  task automatic send_case(input int index, input int max_gap, input bit hold = 1'b0);
+     int base = index * CASE_WORDS;
+     while (load_ready !== 1'b1) @(negedge clk);
+     load_start = 1'b1;
+     load_cancel = inputs[base][32];
++    load_hold = hold;
+     load_diag_load = inputs[base][31:0];
+     pending_case.push_back(index);
++    pending_hold.push_back(hold);
+     @(negedge clk);
+     load_start = 1'b0;
+     for (int a = 0; a < SUMS; a++) begin
+@@ -132,6 +138,8 @@ module solve_unit_tb;
+   task automatic drop_pending();
+     pending_case.delete();
+     pending_last_beat.delete();
++    pending_hold.delete();
++    adapted = 1'b0;
+     for (int i = 0; i < WEIGHTS; i++) seen[i] = 1'b0;
+   endtask
+ 
+@@ -151,11 +159,16 @@ module solve_unit_tb;
+   endfunction
+ 
+   // Check each solve against the model
++  // A held batch sends no weight beat and clears its weight flags. Any other batch sets the adapted set when it
++  // delivers its own weights and clears it when they are zero.
+   task automatic check_solve();
+     int index;
+     int base;
+     longint latency;
+     logic [39:0] status;
++    logic [39:0] expected_status;
++    bit cancel;
++    bit held;
+     if (pending_case.size() == 0) begin
+       fail("weights_done with no batch loaded");
+       return;
+@@ -163,9 +176,15 @@ module solve_unit_tb;
+     index = pending_case.pop_front();
+     latency = cycle - pending_last_beat.pop_front();
+     base = index * RESULT_WORDS;
++    cancel = inputs[index * CASE_WORDS][32];
++    held = pending_hold.pop_front() && cancel && adapted;
++    expected_status = held ? results[base] & 40'h1_1F00 : results[base];
++    if (!held) adapted = cancel && !results[base][16] && !results[base][4];
+     for (int i = 0; i < WEIGHTS; i++) begin
+       logic [39:0] expected = results[base + 1 + i];
+-      if (!seen[i]) fail($sformatf("%s: no weight %0d", names[index], i));
++      if (held) begin
++        if (seen[i]) fail($sformatf("%s: weight %0d sent by a held batch", names[index], i));
++      end else if (!seen[i]) fail($sformatf("%s: no weight %0d", names[index], i));
+       else if (received[i] !== expected) begin
+         fail($sformatf("%s: weight %0d is (%05h, %05h), the model gives (%05h, %05h)", names[index], i,
+                        received[i][39:20], received[i][19:0], expected[39:20], expected[19:0]));
+@@ -173,8 +192,8 @@ module solve_unit_tb;
+       seen[i] = 1'b0;
+     end
+     status = {23'd0, status_pivot_fail, 3'd0, status_fail_column, 3'd0, status_nonfinite, 3'd0, status_weight_sat};
+-    if (status !== results[base]) begin
+-      fail($sformatf("%s: %s, the model gives %s", names[index], describe(status), describe(results[base])));
++    if (status !== expected_status) begin
++      fail($sformatf("%s: %s, the model gives %s", names[index], describe(status), describe(expected_status)));
+     end
+     if (results[base] != 0) flagged++;
+     solved++;
+@@ -183,7 +202,8 @@ module solve_unit_tb;
+     if (!timed) return;
+     if (latency > SOLVE_BOUND) fail($sformatf("%s: weights %0d cycles after the last sum", names[index], latency));
+     if (latency > longest) longest = int'(latency);
+-    $display("case %2d  %-34s %5d cycles  %s", index, names[index], latency, describe(status));
++    $display("case %2d  %-34s %5d cycles  %s%s", index, names[index], latency, describe(status),
++             held ? ", held" : "");
+   endtask
+ 
+   always @(posedge clk) begin
+@@ -267,6 +287,38 @@ module solve_unit_tb;
+     wait_solved(solved + 1);
+   endtask
+ 
++  // First case with the given cancel bit whose model status, masked, has the given value
++  function automatic int find_case(input bit cancel, input logic [39:0] mask, input logic [39:0] value);
++    for (int index = 0; index < case_total; index++) begin
++      if (inputs[index * CASE_WORDS][32] == cancel && (results[index * RESULT_WORDS] & mask) == value) return index;
++    end
++    return -1;
++  endfunction
++
++  // Holds over a non-finite, a saturating and a failing batch, after CANCEL at 0, a zeroed batch and a reset
++  task automatic run_holds();
++    int ordinary = find_case(1'b1, 40'h1_1F11, 40'h0);
++    int nonfinite = find_case(1'b1, 40'h10, 40'h10);
++    int saturating = find_case(1'b1, 40'h1_0011, 40'h1);
++    int failing = find_case(1'b1, 40'h1_1000, 40'h1_1000);
++    int uncancelled = find_case(1'b0, 40'h1_0000, 40'h0);
++    int plan [12] = '{ordinary, nonfinite, saturating, failing, ordinary, uncancelled, ordinary, ordinary, nonfinite,
++                      saturating, ordinary, ordinary};
++    bit holds [12] = '{0, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 1};
++    $display("solve: holds");
++    timed = 1'b1;
++    if (ordinary < 0 || nonfinite < 0 || saturating < 0 || failing < 0 || uncancelled < 0) begin
++      fail("no case for every kind of held batch");
++      return;
++    end
++    for (int step = 0; step < 12; step++) begin
++      if (step == 11) pulse_reset();
++      send_case(plan[step], 0, holds[step]);
++      wait_solved(solved + 1);
++    end
++    load_hold = 1'b0;
++  endtask
++
+   initial begin
+     void'($value$plusargs("cases=%s", folder));
+     void'($value$plusargs("seed=%d", seed));
+@@ -280,6 +332,7 @@ module solve_unit_tb;
+       run_isolated();
+       run_back_to_back();
+       run_resets();
++      run_holds();
+     end
+     $display("solve: %0d solves checked, %0d with status flags, longest %0d cycles after the last sum", solved, flagged,
+              longest);
 diff --git a/tests/cases/generate_cases.py b/tests/cases/generate_cases.py
 index 2f17a49..f60c0e5 100644
 --- a/tests/cases/generate_cases.py
