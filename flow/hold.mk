@@ -73,10 +73,7 @@ hold-units: $(HOLD_SOURCE_READY)
 
 # ECO on the recovered database
 HOLD_ECO_WORK = $(HOLD_BUILD)/eco
-HOLD_ECO_DB = $(HOLD_ECO_WORK)/$(DESIGN_TOP).odb
-HOLD_ECO_DEF = $(HOLD_ECO_WORK)/$(DESIGN_TOP).def
-HOLD_ECO_GDS = $(HOLD_ECO_WORK)/$(DESIGN_TOP).gds
--include $(FLOW_SOURCE)/hold_eco.mk
+include $(FLOW_SOURCE)/hold_eco.mk
 
 .PHONY: hold-eco
 hold-eco: $(HOLD_ECO_GDS)
@@ -98,16 +95,17 @@ HOLD_VERIFY = DESIGN_JSON=$(HOLD_DESIGN_JSON) VERIFY_RESULTS=$(abspath $(HOLD_EC
 HOLD_ANALYSIS = $(HOLD_BUILD)/analysis
 
 hold-checks: $(HOLD_ECO_GDS) $(HOLD_SYNTH_NETLIST) $(HOLD_SOURCE_READY)
+	$(PYTHON) scripts/hold_except.py $(HOLD_CONFIG) $(HOLD_ECO_CHANGES)
 	$(PYTHON) scripts/vt_mix.py --recovered $(HOLD_ECO_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(HOLD_ECO_DEF) --config $(FLOW_CONFIG)
 	$(MAKE) equiv-layout scan-shift four-state four-state-layout $(HOLD_VERIFY)
 	mkdir -p $(HOLD_ANALYSIS)
 	$(PYTHON) scripts/hold_classes.py $(HOLD_ECO_DEF) --out $(HOLD_ANALYSIS)/hold_classes.tsv
-	CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_SS.tsv) \
+	CLOCK_REPORT_SPEF=$(abspath $(HOLD_ECO_STAGES))/hold_SS.spef CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_SS.tsv) \
 	$(call run_clock_report,$(HOLD_ECO_DB),SS,$(HOLD_ANALYSIS)/clock_report_SS.log)
-	CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_TT.tsv) \
+	CLOCK_REPORT_SPEF=$(abspath $(HOLD_ECO_STAGES))/hold_SS.spef CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_TT.tsv) \
 	$(call run_clock_report,$(HOLD_ECO_DB),TT,$(HOLD_ANALYSIS)/clock_report_TT.log)
-	CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_FF.tsv) \
+	CLOCK_REPORT_SPEF=$(abspath $(HOLD_ECO_STAGES))/hold_SS.spef CLOCK_REPORT_TABLE=$(abspath $(HOLD_ANALYSIS)/clock_report_FF.tsv) \
 	$(call run_clock_report,$(HOLD_ECO_DB),FF,$(HOLD_ANALYSIS)/clock_report_FF.log)
 	$(PYTHON) scripts/clock_summary.py --def $(HOLD_ECO_DEF) \
 		$(foreach corner,SS TT FF,$(HOLD_ANALYSIS)/clock_report_$(corner).tsv) > $(HOLD_ANALYSIS)/clock_report.txt.new
