@@ -59,6 +59,21 @@ kodiak_eca_lanes6_1500_leakage,setup_slack_ns,0.009751
 kodiak_eca_lanes6_1500_leakage,synth_cells,86979
 kodiak_eca_lanes6_1500_leakage,timed_endpoints,81546
 kodiak_eca_lanes6_1500_leakage,wire_length_um,542473
+kodiak_eca_lanes6_hold,bench_sample_cycles,32.39
+kodiak_eca_lanes6_hold,bench_solve_cycles,4362
+kodiak_eca_lanes6_hold,cell_area_um2,15219.6
+kodiak_eca_lanes6_hold,core_area_um2,30485
+kodiak_eca_lanes6_hold,die_area_um2,30485
+kodiak_eca_lanes6_hold,excepted_endpoints,268
+kodiak_eca_lanes6_hold,exceptions,12
+kodiak_eca_lanes6_hold,hold_slack_ns,0.008752
+kodiak_eca_lanes6_hold,max_delays_ns,0.709
+kodiak_eca_lanes6_hold,period_ns,0.709
+kodiak_eca_lanes6_hold,power_mw,153.269
+kodiak_eca_lanes6_hold,setup_slack_ns,0.008635
+kodiak_eca_lanes6_hold,synth_cells,87595
+kodiak_eca_lanes6_hold,timed_endpoints,81582
+kodiak_eca_lanes6_hold,wire_length_um,548361
 kodiak_eca_lanes6_leakage,bench_sample_cycles,32.39
 kodiak_eca_lanes6_leakage,bench_solve_cycles,4362
 kodiak_eca_lanes6_leakage,cell_area_um2,15213.8

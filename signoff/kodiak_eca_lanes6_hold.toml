@@ -41,3 +41,33 @@ except = [
     "u_solve.adapted_n", "u_solve.bank_hold_n[0]", "u_solve.bank_hold_n[1]", "u_solve.solve_hold_n"
 ]
 reason = "The ECO adds the HOLD registers and their gates beside their CANCEL twins and routes only the nets that it adds or reconnects, so every start cell, the clock tree and the other wires on M1 to M7 stay as signed off"
+
+[[goal]]                            # the script's 9 registers and 32 gates; fill aside
+figure = "cells_added"
+max = 41
+
+[[goal]]                            # the script's 41 new nets and 48 reconnected ones
+figure = "nets_rerouted"
+max = 89
+
+[[goal]]                            # the ECO places new cells on fill sites alone
+figure = "cells_moved"
+max = 0
+
+[[goal]]                            # the recovered 2.118047 mW at TT (run 026) and 0.0000053 mW of the 41 new cells
+figure = "leakage_power_mw"
+max = 2.11806
+
+[[goal]]                            # the recovered 153.262 mW (run 026), 0.0041 mW in the new cells, the rest in the nets that gained pins
+figure = "power_mw"
+max = 153.27
+
+[[goal]]                            # release 1.1's 308.356 ps at SS, within 2 ps, for a chip balanced to it
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.30636
+max = 0.31036
+
+[[goal]]                            # release 1.1's 165.042 ps at FF, within 2 ps
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.16304
+max = 0.16704
