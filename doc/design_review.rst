@@ -202,3 +202,54 @@ sign-off (G6) and its first view check (G7). Runs 019 to 026 are the grade's rec
    (``make LANES=6 pin-table``), ahead of the pin placer.", "The view check's drop-in comparison failed on the
    first layout (run 020) and passed on the second: outline and 273 signal pins as in the derivative's LEF
    (run 021)."
+
+Weight hold ECO
+===============
+
+The ECO's plan was reviewed by one reader who had no part in it, with the released six-lane block's RTL,
+benches, sign-off configurations and measured figures, and gave five findings (E1 to E5). Run 027 is the
+ECO's record.
+
+.. csv-table::
+   :header: "ID", "Case", "Severity", "Fix", "Covered by"
+   :widths: 5, 35, 9, 31, 20
+
+   E1, "The released benches fail on HOLD. The top-level register probe writes 0xFFFFFFFE and 0xFFFFFFFF to
+   ``CONTROL`` and expects 0x0 and 0x1, and the register block's bench keeps bit 0 of random writes only.
+   Software written for release 1.1 may also write 0xFFFFFFFF.", serious, "The patched benches change their
+   register models for bits 1:0 of ``CONTROL`` and for HOLD in the configuration they follow, and nothing else
+   in their checks. The interface and the integration notes say that bit 1 was reserved up to release 1.2.",
+   "Run 027: the released bench failed the patched RTL on the ``CONTROL`` readback, and the patched bench
+   failed the released RTL on the readback and in ``weight_hold``. The patched benches pass the patched RTL
+   (top level 11 of 11 runs, register block 20 of 20, solve unit 2 of 2); run 027 names each changed line."
+   E2, "After a core reset ``CONTROL`` still reads 0x3 and both weight sets are zero, so a held batch would
+   pass its input uncancelled during the very crossing that HOLD protects. A batch with ``CANCEL`` at 0 or a
+   pivot failure before a hold does the same.", serious, "The ``adapted`` flag in the solve unit: cleared by
+   a core reset and by a batch that delivers zeros, set by one that delivers its own weights. A held batch
+   with no adapted set behind it delivers its own weights.", "``weight_hold`` batches 8, 11 and 13 (``CANCEL``
+   at 0, a pivot failure and a core reset before a hold) deliver their own weights and the next held batch
+   keeps them; the solve unit's bench runs 12 held solves."
+   E3, "Keeping ports, pins, pin order, outline and placement lets any wire move, and a chip balanced to
+   release 1.1's mean clk latency would not see a moved trunk.", serious, "The frozen table also keeps the
+   clock tree and M1 to M7 with their vias, except exactly the new registers and the nets that the ECO adds
+   or reconnects. Goals bound the cells added, the nets rerouted and the mean clk latency at SS and FF to
+   within 2 ps of release 1.1's.", "Run 027: sign-off's frozen check passes with 9 registers and 89 nets
+   excepted; 41 cells added, none moved, 89 nets rerouted; the routing held every other net as special
+   wiring. The project's script holds the except list to the ECO's change list and failed on a list with
+   one register left out."
+   E4, "The lead time of a write of HOLD was unstated, and the tracker sees batch boundaries only through
+   ``m_axis_tlast``.", minor, "The interface states that HOLD acts from the first batch accepted after the
+   write reaches PENDING, one batch period plus 8 pclk and 12 clk ahead, and that the last write to
+   ``CONTROL`` wins.", "``weight_hold`` batches 2 and 5: HOLD written at sample 201 of batch 2 acts from
+   batch 3, and cleared at sample 385 of batch 5 from batch 6."
+   E5, "Without the six-lane power file the ir check feeds the grid from every top strap, and the leakage
+   ECO's frozen table would add its keep of logic and every layer, which a functional change fails.", minor,
+   "The configuration includes exactly the locked six-lane limits, the common tables, the modes and the
+   six-lane power file.", "Run 027: sign-off's ir check fed from the derivative's 77 and 88 feed points, and
+   the frozen check with the ECO's own table."
+
+The reader's smaller doubts came out as follows. Equivalence against a fresh synthesis of the patched RTL
+decided every point on the first ECO netlist (sign-off's equiv, and eqcheck in ``make LANES=6
+hold-checks``). CI runs the patched RTL's checks in about 4 minutes. A mutant on the ``NONFINITE`` gating
+cannot be caught from the ports. Sign-off's draw did not place one there, and the solve unit's bench fails
+when that gating is removed.

@@ -415,6 +415,36 @@ The recovery ECO swapped 22,890 cells to a higher threshold (RVT 75.2%, SLVT 4.7
 added. It kept every port path at least 25 ps above its own setup margin, so that sign-off's one-corner timing
 of the port paths stays met (run 022).
 
+Weight hold ECO
+===============
+
+The weight hold database ``kodiak_eca_lanes6_hold`` (release 1.3) is the derivative's recovered database with
+``HOLD`` added as a functional ECO. It replaces the derivative in place. Its cell name ``kodiak_eca``, ports,
+outline, pins, grid, feed points, scan ports, modes and clocks are the derivative's, and the view check holds
+its LEF outline and signal pins to the derivative's LEF. Everything in the derivative's section holds for it.
+
+What changes for the chip is one register bit. ``CONTROL`` bit 1 is ``HOLD`` (Kodiak-ECA interface, Weight
+hold), and it was reserved up to release 1.2. Software that wrote 0xFFFFFFFF to ``CONTROL`` on release 1.1
+must write 0x1 instead, or it holds the weights.
+
+Nothing physical changes for the chip. The ECO added 41 cells on fill sites beside the registers that carry
+``CANCEL`` and rerouted only the 89 nets that it added or reconnected, so every other cell and wire on M1 to M7,
+the clock tree and the M8 and M9 straps are as in release 1.1. Sign-off gave the figures below on the workload
+at TT (run 027). The 43 scan chains hold nine more flops in all, 467 at most in one chain.
+
+======================================  ======================  ======================
+Figure                                  Release 1.1, recovered  Weight hold database
+======================================  ======================  ======================
+Setup slack at SS, hold slack at FF     +8.6 ps, +8.8 ps        +8.6 ps, +8.8 ps
+Mean ``clk`` latency at SS and FF       308.36 and 165.04 ps    308.37 and 165.05 ps
+Total power                             153.26 mW               153.27 mW
+Leakage                                 2.118 mW                2.118 mW
+Static drop, ``VDD`` and ``VSS``        1.87% and 1.35%         the same grid
+======================================  ======================  ======================
+
+``make LANES=6 hold-views`` writes its views into ``build/lanes6_hold/views/``, with the same files as the
+derivative's.
+
 Known limits
 ============
 

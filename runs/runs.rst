@@ -290,6 +290,16 @@ use ideal clocks.
      - none
      - 0
      - as runs 018, 021 and 022 (byte-identical databases)
+   * - 027 weight hold ECO (release 1.3's database)
+     - 3d4f80d, 62b61c8
+     - functional ECO on the derivative's recovered database to GDS, then its sign-off with the record
+       (SIGNOFF PASS, 48.3 minutes) and the project's checks (pass)
+     - +8.6 (sign-off; +3.7 at the router's timer, ``scan_out[39]``)
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 (router and deck)
+     - 15,220 (41 cells added, none moved)
 
 History
 -------
