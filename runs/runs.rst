@@ -339,3 +339,9 @@ databases ended SIGNOFF PASS for each, with its lock check, and the project's ch
 026, 238.6 minutes, a peak of 32.9 GB). The six databases were byte-identical to those of run 024. CI passed
 from a clean clone of b46d269, whose changes since 50e728e are documents only, with an empty HOME in 30.3
 minutes, and its three routed databases were byte-identical to the signed-off ones.
+
+The weight hold ECO (release 1.3's database) was signed off on its own at commit 62b61c8 (run 027,
+SIGNOFF PASS with the record, without the release bars), and the project's checks and the view check passed
+on it. CI passed from a clean clone of 62b61c8 with an empty HOME in 34.3 minutes, with the patch's unit
+benches and sign-off's bench, coverage and mutant checks on the patched RTL, and the three routed databases
+were byte-identical to the signed-off ones. The release run of all seven databases had not been made.
