@@ -439,7 +439,7 @@ Setup slack at SS, hold slack at FF     +8.6 ps, +8.8 ps        +8.6 ps, +8.8 ps
 Mean ``clk`` latency at SS and FF       308.36 and 165.04 ps    308.37 and 165.05 ps
 Total power                             153.26 mW               153.27 mW
 Leakage                                 2.118 mW                2.118 mW
-Static drop, ``VDD`` and ``VSS``        1.87% and 1.35%         the same grid
+Static drop, ``VDD`` and ``VSS``        1.87% and 1.35%         1.87% and 1.35%
 ======================================  ======================  ======================
 
 ``make LANES=6 hold-views`` writes its views into ``build/lanes6_hold/views/``, with the same files as the
