@@ -6,10 +6,12 @@ cell's place and join no clock net, so only the new registers (clock tree sinks)
 """
 
 import argparse
-import csv
 import re
 import sys
 import tomllib
+
+from hold_check import read_changes
+from hold_def import DefError
 
 FILL = re.compile(r"^(FILLER|DECAP|HOLD_FILL)")
 LISTED = ("cell_added", "net_added", "net_reconnected")
@@ -18,20 +20,18 @@ LISTED = ("cell_added", "net_added", "net_reconnected")
 def changed_names(path):
     names = {}
     cells = 0
-    with open(path, newline="") as source:
-        rows = list(csv.reader(source, delimiter="\t"))
-    if not rows or rows[0] != ["kind", "name", "reason"]:
-        sys.exit(f"hold-except: {path} has no header kind, name, reason")
-    for row in rows[1:]:
-        if len(row) != 3:
-            sys.exit(f"hold-except: {path}: not a change: {row}")
-        kind, name, reason = row
-        if kind == "cell_added" and FILL.match(name):
-            continue
-        cells += kind == "cell_added"
-        if kind == "cell_added" and not reason.startswith("register beside"):
-            continue
-        if kind in LISTED:
+    try:
+        changes = read_changes(path)
+    except DefError as error:
+        sys.exit(f"hold-except: {error}")
+    for kind in LISTED:
+        for name, reason in changes[kind].items():
+            if kind == "cell_added":
+                if FILL.match(name):
+                    continue
+                cells += 1
+                if not reason.startswith("register beside"):
+                    continue
             names.setdefault(name.replace("\\", ""), set()).add(kind)
     return names, cells
 
