@@ -6,7 +6,7 @@ source constraints/clocks.sdc
 
 # Leave scan_en free
 # With scan_en held at 1 the timer passes no edge through a clock gate, so shift paths behind the gates would get no
-# hold repair. The sign-off modes hold scan_en by case analysis instead.
+# hold repair. The shift mode leaves it free as well, and the func mode holds it at 0.
 
 # Read the shared derates, port drivers and port budgets
 source constraints/derates.sdc

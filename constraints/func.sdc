@@ -14,7 +14,8 @@ source constraints/stream_ports.sdc
 source constraints/apb_ports.sdc
 source constraints/scan_ports.sdc
 
-# Time scan_en against clk at half its period
+# Give scan_en the budget of half the period that it has in every mode
+# The case analysis above holds scan_en, so these delays time no path in this mode. The shift mode times it.
 set scan_en_half [expr {[get_property [get_clocks clk] period] / 2}]
 set_input_delay {*}$core_outside -max $scan_en_half [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

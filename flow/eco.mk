@@ -38,11 +38,9 @@ ECO_SIGNOFF_MODES := $(shell $(PYTHON) -c 'import sys, tomllib; files = [sys.arg
 	 for path in files for config in [tomllib.load(open(path, "rb"))]]; \
 	print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))' $(SIGNOFF_CONFIG))
 
-# Time the shift mode with scan_en free
-# The shift scenes read constraints/eco_shift.sdc in place of the mode's own files, so that the gated registers
-# stay clocked on the kit's own views. It times every path and check of the shift mode, and more besides.
-ECO_SHIFT_SDC = constraints/eco_shift.sdc
-ECO_MODES := $(patsubst shift=%,shift=$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_MODES))
+# The modes as sign-off reads them
+# The shift mode leaves scan_en free, so every clock gate passes the clock on the kit's own views as well.
+ECO_MODES := $(ECO_SIGNOFF_MODES)
 
 ECO_INPUTS = $(FLOW_SOURCE)/eco_leakage.tcl scripts/leakage_report.py scripts/vt_mix.py $(sort $(wildcard constraints/*.sdc))
 ECO_SETTINGS = $(ECO_MODES) $(CORE_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_BATCH) $(ECO_PORT_MARGIN)
@@ -59,7 +57,7 @@ $(ECO_STAMP): FORCE | $(FINAL_GDS)
 # The database and its DEF take their place only once the timing at each corner and the Vt mix pass.
 $(ECO_DB): $(ECO_STAMP)
 	@test -n "$(ECO_MODES)" || { echo "eco: no modes found in $(SIGNOFF_CONFIG)"; exit 1; }
-	@test -n "$(filter shift=$(ECO_SHIFT_SDC),$(ECO_MODES))" || { echo "eco: no shift mode found in $(SIGNOFF_CONFIG)"; exit 1; }
+	@test -n "$(filter shift=%,$(ECO_MODES))" || { echo "eco: no shift mode found in $(SIGNOFF_CONFIG)"; exit 1; }
 	@echo "eco: modes $(ECO_MODES)"
 	mkdir -p $(ECO_WORK)/start $(dir $(ECO_UNCHECKED)) $(ECO_LOGS)
 	cp $(FINAL_DEF) $(ECO_START_DEF)

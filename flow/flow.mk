@@ -22,9 +22,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 RTL_PARAMETERS ?=
 RTL_DEFINES ?=
 FLOW_SDC ?= constraints/flow.sdc
-# Synthesis copies the files that FLOW_SDC sources into its own copy, so every constraint file counts for its stamp,
-# except the ECO's own, which no stage of the flow reads
-FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(filter-out constraints/eco_%.sdc,$(wildcard constraints/*.sdc)))
+# Synthesis copies the files that FLOW_SDC sources into its own copy, so every constraint file counts for its stamp
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard constraints/*.sdc))
 STARTING_UTILIZATION = $(shell sed -n 's/^export STARTING_UTILIZATION = //p' $(FLOW_CONFIG_FILES) | tail -1)
 
 # Kit views

@@ -34,7 +34,7 @@ $(HOLD_ECO_STAMP): FORCE | $(ECO_GDS)
 # Each stage leaves its database or DEF in the stages folder with a mark once it has passed, so that a run
 # that stops goes on from the stage that failed. New inputs clear the stages.
 $(HOLD_ECO_DB) $(HOLD_ECO_DEF) $(HOLD_ECO_GDS) &: $(HOLD_ECO_STAMP)
-	@test -n "$(filter shift=$(ECO_SHIFT_SDC),$(ECO_MODES))" || { echo "hold-eco: no shift mode found in $(SIGNOFF_CONFIG)"; exit 1; }
+	@test -n "$(filter shift=%,$(ECO_MODES))" || { echo "hold-eco: no shift mode found in $(SIGNOFF_CONFIG)"; exit 1; }
 	@mkdir -p $(HOLD_ECO_STAGES) $(HOLD_ECO_LOGS)
 	@if ! cmp -s $(HOLD_ECO_STAMP) $(HOLD_ECO_STAGES)/inputs.sha256; then \
 		echo "hold-eco: new inputs, every stage runs"; \
