@@ -64,8 +64,9 @@ are the recorded flow and sign-off runs.
    about 24.7 um.", "Run 006: about 6,650 hold buffers, hold slack +7.1 ps at FF"
    B4, "With ``scan_en`` held at 1 the timer passes no edge through a clock gate, so the flow repaired
    no shift hold that sign-off then times.", serious, "The flow repairs with one SDC that leaves
-   ``scan_en`` free, and the sign-off modes hold it by case analysis.", "Run 003 (the flow's constraints
-   on ``scan_en``), run 006 shift-mode hold"
+   ``scan_en`` free. The ``func`` mode holds it at 0, and the ``shift`` mode leaves it free too.", "Run
+   003 (the flow's constraints on ``scan_en``), run 006 shift-mode hold, run 028 (``scan_en`` timed in
+   sign-off)"
    B5, "The solve estimates disagreed, and row-serial substitution (about 7,650 cycles) overran the
    12,288-cycle batch at 8 lanes.", minor, "A 4-cycle loop, substitution interleaved column by column,
    estimate about 5,500.", "``workload``: 4,392 cycles measured, with the bench's bound assertion"

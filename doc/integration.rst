@@ -184,10 +184,12 @@ RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. Scan must be simulated
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``pclk`` together at the 10 ns shift period. Every clock
 gate takes ``scan_en`` as its test enable and passes the clock while it is 1. ``scan_en`` must be 0 in
-functional operation and may change only while both clocks run at the shift period. The layout flow times it
-against ``clk`` as a 14-cycle multicycle path (9,926 ps), on the condition that no ``clk`` edge captures it
-sooner than 10 ns after a change, and the shift mode times it at half the shift period. The scan ports get half
-the period of their chain's clock in every mode.
+functional operation and may change only while both clocks run at the shift period. Sign-off's ``shift`` mode
+leaves ``scan_en`` free and times it at SS and FF against each clock at half the shift period (5 ns), into the
+scan enable of every scan flop and the test enable of every clock gate; its ``func`` mode holds it at 0. The
+layout flow times it against ``clk`` as a 14-cycle multicycle path (9,926 ps), on the condition that no ``clk``
+edge captures it sooner than 10 ns after a change. The scan ports get half the period of their chain's clock in
+every mode.
 
 ASAP7's scan flop (SDFH) has an inverted output only, so each flop in a chain inverts the bit that it passes
 on. A chain with an odd number of flops, counting any inverters between them, gives at ``scan_out`` the
@@ -246,8 +248,9 @@ placed DEF and the models' latency to sign-off, and leaves its log in ``check.lo
      - Chip timing with the block as one cell
    * - ``kodiak_eca_shift_ss.lib``, ``kodiak_eca_shift_ff.lib``
      - Timing models of the ``shift`` mode at the same corners, libraries ``kodiak_eca_shift_ss`` and
-       ``kodiak_eca_shift_ff``, with the same ports and pins. Both clocks run at 10 ns, ``scan_en`` is held at
-       1, and the scan ports carry setup, hold and clock-to-output arcs.
+       ``kodiak_eca_shift_ff``, with the same ports and pins. Both clocks run at 10 ns and ``scan_en`` is free,
+       as sign-off times it: ``scan_en`` carries setup and hold arcs to ``clk`` and ``pclk``, and the scan
+       ports carry setup, hold and clock-to-output arcs.
      - Chip timing of scan shift with the block as one cell
    * - ``kodiak_eca_func.sdc``, ``kodiak_eca_shift.sdc``
      - Each mode's constraints as sign-off reads them, written out as plain SDC in ps and fF, with no sourced

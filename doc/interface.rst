@@ -37,7 +37,7 @@ Port                Dir  Width        Clock  Edge          Budget
 ``prdata``          out  32           pclk   north west    5 ns
 ``pready``          out  1            pclk   north west    5 ns
 ``pslverr``         out  1            pclk   north west    5 ns
-``scan_en``         in   1            clk    north east    half the period, every mode
+``scan_en``         in   1            both   north east    half the period, every mode
 ``scan_in``         in   40           chain  north east    half the period, every mode
 ``scan_out``        out  40           chain  north east    half the period, every mode
 ==================  ===  ===========  =====  ============  ==================================
@@ -48,7 +48,8 @@ they are set by the wires across the chip. After the 21 ps setup uncertainty its
 delay and its outputs 360 ps before theirs, against 368 and 403 ps at 709 ps.
 
 ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers, within one core period.
-``scan_en`` must be 0 in functional operation. Each scan chain holds flops of one clock only, and its ports are timed
+``scan_en`` must be 0 in functional operation. It reaches scan flops and clock gates on both clocks, so it is timed
+against each (``both`` in the table). Each scan chain holds flops of one clock only, and its ports are timed
 against that clock. Bits 0 to 38 are the 39 chains on ``clk`` and bit 39 is the chain on ``pclk``
 (``SCAN_CHAINS`` is 40). The six-lane derivative has 43 chains of at most 500 flops, so its ``scan_in`` and
 ``scan_out`` are 43 bits wide. Bits 0 to 41 are its 42 chains on ``clk`` and bit 42 is its chain on ``pclk``

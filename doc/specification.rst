@@ -392,16 +392,18 @@ The two clocks are asynchronous. Clock uncertainty is 21 ps for setup and 8 ps f
 are derated by 5% early and late. The SRAM macros have a typical view only. They are derated by 10%, and any
 timing or power figure that rests on them is an estimate.
 
-==========  =========================  ======================================
+==========  =========================  ==============================================
 Mode        Constraints                Case analysis
-==========  =========================  ======================================
+==========  =========================  ==============================================
 ``func``    ``constraints/func.sdc``   ``scan_en`` = 0
-``shift``   ``constraints/shift.sdc``  ``scan_en`` = 1, both clocks at 10 ns
-==========  =========================  ======================================
+``shift``   ``constraints/shift.sdc``  none (``scan_en`` free), both clocks at 10 ns
+==========  =========================  ==============================================
 
-The flow repairs timing with ``constraints/flow.sdc``, which leaves ``scan_en`` free. With ``scan_en`` held at
-1, the test enable of each clock gate is 1, the timer passes no edge through it, and the shift paths of gated
-registers would get no hold repair. The sign-off modes then hold ``scan_en`` by case analysis.
+The ``shift`` mode leaves ``scan_en`` free and times it against each clock at half the shift period, into the
+scan enable of every scan flop and the test enable of every clock gate. With ``scan_en`` held at 1, the test
+enable of each clock gate would be 1, a timer would pass no edge through it, and neither those paths nor the
+shift paths of gated registers would be timed. The flow repairs timing with ``constraints/flow.sdc``, which
+leaves ``scan_en`` free as well and gives it 14 core periods.
 
 Resets
 ======

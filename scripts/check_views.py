@@ -788,6 +788,8 @@ def check_sdc(mode, sdc, table, shift_period, driver, load, all_ports, instances
                     clock = delay["clock"]
                     if entry["Clock"] in ("clk", "pclk") and clock != entry["Clock"]:
                         fail(f"{label}: port {bit} is timed against {clock}, the port table says {entry['Clock']}")
+                    if entry["Clock"] == "both" and clock not in ("clk", "pclk"):
+                        fail(f"{label}: port {bit} is timed against {clock}, the port table says clk and pclk")
                     if clock not in periods:
                         fail(f"{label}: port {bit} is timed against {clock}, which is no clock")
                         continue
@@ -804,8 +806,13 @@ def check_sdc(mode, sdc, table, shift_period, driver, load, all_ports, instances
                         fail(f"{label}: port {bit} {kind} -{side} is {delay['value']} ps, the budget is {wanted}")
     if mode == "func" and sdc["case"].get("scan_en") != "0":
         fail(f"{label}: scan_en is not held at 0")
-    if mode == "shift" and sdc["case"].get("scan_en") != "1":
-        fail(f"{label}: scan_en is not held at 1")
+    # The shift mode times scan_en against both clocks, so case analysis must leave it free
+    if mode == "shift":
+        if "scan_en" in sdc["case"]:
+            fail(f"{label}: scan_en is held at {sdc['case']['scan_en']}, so no path from it is timed")
+        clocks = {delay["clock"] for delay in sdc["delays"].get("scan_en", [])}
+        if clocks != {"clk", "pclk"}:
+            fail(f"{label}: scan_en is timed against {', '.join(sorted(clocks)) or 'no clock'}, not against clk and pclk")
     note(f"{label}: {checked} port bits against the port table, {len(sdc['named_ports'])} ports named, "
          f"{len(sdc['references'])} reference pins")
     return periods
@@ -829,11 +836,23 @@ def check_models(mode, liberties, period, signoff, clocks, scan_width):
     if float(ss_library.attributes["nom_voltage"]) >= float(ff_library.attributes["nom_voltage"]):
         fail(f"{label}: the SS model's voltage is not below the FF model's")
 
-    # No arc on scan_en, which each mode holds by case analysis
+    # No arc on scan_en in the func models, which hold it at 0 by case analysis, and setup and hold against both
+    # clocks in the shift models, which leave it free
     for corner, (library, ports, _) in liberties.items():
-        if "scan_en" in ports and ports["scan_en"][1].find("timing"):
-            fail(f"{label} {corner.upper()}: scan_en has timing arcs, so the model was written without the mode's "
-                 "case analysis")
+        if mode == "func":
+            if "scan_en" in ports and ports["scan_en"][1].find("timing"):
+                fail(f"{label} {corner.upper()}: scan_en has timing arcs, so the model was written without the "
+                     "mode's case analysis")
+            continue
+        if "scan_en" not in ports:
+            fail(f"{label} {corner.upper()}: no scan_en pin")
+            continue
+        missing = [f"{kind} to {clock}" for clock in ("clk", "pclk") for kind in ("setup_rising", "hold_rising")
+                   if arc_values(library, ports["scan_en"][1], kind, clock) is None]
+        if missing:
+            fail(f"{label} {corner.upper()}: scan_en has no {', '.join(missing)}")
+        else:
+            note(f"{label} {corner.upper()}: scan_en has setup and hold arcs to clk and pclk")
 
     # Clock-to-output at both corners
     compared = 0
