@@ -103,7 +103,8 @@ Clock      Period, func   Period, shift   Uncertainty, setup/hold   Mean latency
 ``pclk``   10 ns          10 ns           21 ps / 8 ps              135 / 92 / 68 ps
 =========  =============  ==============  ========================  ==============================
 
-The two clocks are asynchronous. Configuration and status cross between them inside the block, through
+``clk`` may run at any period from its rated one (709 ps, 666 ps in the 1.5 GHz grade) to 3 ns, with ``pclk``
+at 10 ns. The two clocks are asynchronous. Configuration and status cross between them inside the block, through
 two-flop synchronizers, and each crossing path is bounded to 709 ps. If you time the block flat, keep those
 bounds and do not declare ``clk`` and ``pclk`` as asynchronous clock groups, which would remove them
 (Kodiak-ECA specification, Clock-domain crossings).
@@ -138,8 +139,10 @@ Pin          Minimum low time  Domain
 ``presetn``  4 pclk cycles     Register block
 ===========  ================  ========================
 
-At power-up, start both clocks, then assert ``presetn`` no later than ``rst_n`` and hold each low for at least
-its minimum with both clocks running. When the core leaves reset it takes its configuration from the register
+At power-up, start both clocks and hold each reset low for at least its minimum with both clocks running. At
+power-up, keep ``presetn`` low until ``rst_n`` has been low for at least 5 clk edges, so that the two resets
+overlap; otherwise the register block can record status events that the core raises from its power-up state,
+and a core reset keeps them. When the core leaves reset it takes its configuration from the register
 block, and a core that leaves reset more than about 60 ns before the APB reset takes hold can adopt registers
 that hold no defined value yet. Ignore both streams until ``rst_n`` has been low for 5 clk edges, because the
 flops hold unknown values until the internal reset asserts. After ``rst_n`` rises, ``s_axis_tready`` rises at

@@ -45,7 +45,8 @@ Port                Dir  Width        Clock  Edge          Budget
 The table gives the core period of release 1.0 and the six-lane derivative (``clk`` period of 709 ps). The
 derivative's 1.5 GHz grade runs faster (``clk`` period of 666 ps) with the same port budgets in time, because
 they are set by the wires across the chip. After the 21 ps setup uncertainty its inputs keep 325 ps after their
-delay and its outputs 360 ps before theirs, against 368 and 403 ps at 709 ps.
+delay and its outputs 360 ps before theirs, against 368 and 403 ps at 709 ps. ``clk`` may run at any period
+from its rated one to 3 ns, with ``pclk`` at 10 ns.
 
 ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers, within one core period.
 ``scan_en`` must be 0 in functional operation. It reaches scan flops and clock gates on both clocks, so it is timed
@@ -181,9 +182,9 @@ sample. ``CONTROL`` is one register, so write both bits together. The last write
 Configuration and status timing
 ===============================
 
-The crossing times below were measured by the register block's own testbench (``make unit-registers``). A
-time counts from the pclk edge that ends the write, from the end of the internal core reset, or from the clk
-cycle in which the solve latency ends.
+The crossing times below are upper bounds. They were measured by the register block's own testbench
+(``make unit-registers``). A time counts from the pclk edge that ends the write, from the end of the internal
+core reset, or from the clk cycle in which the solve latency ends.
 
 =====================================================================  ====================================
 Crossing                                                               Time
@@ -253,9 +254,11 @@ specification, Resets) the ports keep working. A beat accepted in those cycles i
 an output beat taken in them is valid. At power-up the flops hold unknown values until then, and the streams
 must be ignored.
 
-At power-up, assert ``presetn`` no later than ``rst_n``. A core that leaves reset more than about 60 ns before
-the APB reset takes hold can adopt the registers' undefined power-up values as its configuration. During
-operation the two resets can be asserted in any order.
+At power-up, keep ``presetn`` low until ``rst_n`` has been low for at least 5 clk edges, so that the two resets
+overlap. A register block that leaves reset earlier can record status events that the core raises from its
+power-up state, and a core reset keeps them. A core that leaves reset more than about 60 ns before the APB reset
+takes hold can adopt the registers' undefined power-up values as its configuration. During operation the two
+resets can be asserted in any order.
 
 Reset in each phase
 -------------------

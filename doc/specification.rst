@@ -220,9 +220,9 @@ Weight conversion
 Each part of each w_i is rounded to nearest even to signed 20-bit fixed point with 16 fraction bits and
 saturated to [-2^19, 2^19 - 1], which is about -8 to +8. A saturation in any part reports ``weight_sat``.
 
-When the batch's ``CANCEL`` bit is 0, the solve still runs and still reports a pivot failure, but the weights
-are zero and neither ``nonfinite`` nor ``weight_sat`` is reported. The output then equals the surveillance
-input.
+When the batch's ``CANCEL`` bit is 0, the factorization still runs and still reports a pivot failure, but the
+substitutions are skipped, so its solve latency is shorter, and the weights are zero and neither ``nonfinite`` nor
+``weight_sat`` is reported. The output then equals the surveillance input.
 
 Apply
 -----
@@ -259,7 +259,7 @@ Phases of a batch
 Phase           Cycles at five lanes
 ==============  ==========================================
 Accumulation    38 a sample, 19,456 a batch
-Read-out        at most 200 a batch
+Read-out        208 a batch, the lanes' drain and 189 beats
 Solve           4,392 measured, bound 12,000
 Apply           9 a sample, 4,608 a batch
 ==============  ==========================================
@@ -271,8 +271,11 @@ the lanes and the solve unit has a free matrix bank, and the lanes take no sampl
 runs two complex multiply-accumulates a cycle over the 18 columns, and output backpressure stalls only the
 apply.
 
-The sustained rate at the full input rate is C cycles a sample plus at most 200 cycles a batch. At five lanes
-the testbench measures 38.4 cycles a sample.
+The sustained rate at the full input rate is C cycles a sample plus 208 cycles a batch (the lanes' drain and
+the read-out): 19,664 cycles a batch at five lanes (512 x 38 + 208) and 16,592 at six (512 x 32 + 208). After
+the last slot of a batch the lanes drain, and batch control holds the read-out until the last write-back has
+reached the SRAMs. Only then come the 189 read-out beats. At five lanes the testbench measures 38.4 cycles a
+sample.
 
 Solve schedule
 --------------
@@ -294,7 +297,7 @@ of L(j, k) besides the reads of L(i, k), and each L(i, j) and r_j is written bac
 Step                                                     Cycles (plan estimate)
 =======================================================  ===========================
 Drain of the input FIFO and lanes after the last sample  up to about 140
-Read-out, 189 beats                                      at most 200
+Read-out, the lanes' drain and 189 beats                 208 (measured)
 Cholesky, 969 terms and 18 reciprocal square roots       about 3,400
 Forward and back substitution, 306 terms                 about 1,700
 Weight conversion and delivery                           about 50
@@ -335,7 +338,7 @@ Read-out, solve and apply of a batch overlap the accumulation of the next. Four 
      - The next batch's first sample
    * - Sample-buffer bank b mod 2
      - First sample of batch b leaves the FIFO
-     - End of the apply of batch b
+     - End of the apply of batch b (its last sample processed; beats waiting for the sink do not hold the bank)
      - The first sample of batch b + 2, then the FIFO and ``s_axis_tready``
    * - Matrix bank
      - ``load_start`` of a batch
@@ -376,7 +379,6 @@ Figure              Sign-off goal               Limit            Measured  Resul
 
 The sample goal follows the lane count. At five lanes, as set at the first synthesis, the accumulation takes
 ceil(189/5) = 38 cycles a sample, and the batch's read-out adds the rest of the allowance.
-It is listed as open in sign-off, with its measured figure.
 
 Clocks and modes
 ================
@@ -388,9 +390,10 @@ Clock       Period, func  Period, shift  Domain
 ``pclk``    10 ns         10 ns          APB slave and registers
 ==========  ============  =============  ======================================
 
-The two clocks are asynchronous. Clock uncertainty is 21 ps for setup and 8 ps for hold, and cells and nets
-are derated by 5% early and late. The SRAM macros have a typical view only. They are derated by 10%, and any
-timing or power figure that rests on them is an estimate.
+The two clocks are asynchronous. ``clk`` may run at any period from its rated one (709 ps, 666 ps in the
+1.5 GHz grade) to 3 ns, with ``pclk`` at 10 ns. Clock uncertainty is 21 ps for setup and 8 ps for hold, and
+cells and nets are derated by 5% early and late. The SRAM macros have a typical view only. They are derated by
+10%, and any timing or power figure that rests on them is an estimate.
 
 ==========  =========================  ==============================================
 Mode        Constraints                Case analysis
@@ -426,7 +429,8 @@ Each internal reset asserts at the 3rd or 4th rising edge of its clock after the
 5th or 6th rising edge after the pin rises. The minimum lengths cover the synchronizer, the one-cycle latency
 of the clock gates and the handshake flops of the crossings, with margin. During operation you can assert the
 two resets in any order and overlap them. At power-up, assert both for at least these lengths with both clocks
-running, and assert ``presetn`` no later than ``rst_n`` (see Integration).
+running. At power-up, keep ``presetn`` low until ``rst_n`` has been low for at least 5 clk edges, so that
+the two resets overlap (see Integration).
 
 The stream ports follow ``core_reset`` at once. The rest of the core takes it through two register stages, a
 root and one copy in each unit, lane pair and lane, so it enters and leaves reset two clk cycles after the
@@ -902,9 +906,13 @@ Budget the chip's ``clk`` tree and the stream interfaces against that latency.
 Reset order at power-up
 -----------------------
 
-At power-up, ``presetn`` must be asserted no later than ``rst_n``. When the core leaves reset, it takes a
-configuration from the register block. If the core leaves reset more than about 60 ns before the APB reset
-takes hold, it can adopt a configuration from registers that hold no defined value yet.
+At power-up, keep ``presetn`` low until ``rst_n`` has been low for at least 5 clk edges, so that the two
+resets overlap. Until its internal reset asserts, the core runs from its power-up state and can raise status
+events. A register block that has left reset by then records them, and a core reset keeps the registers, so
+``STATUS``, ``BATCH_COUNT`` and ``SOLVE_CYCLES`` can read non-zero after a reset in which no batch ran. When the
+core leaves reset, it takes a configuration from the register block. If the core leaves reset more than about
+60 ns before the APB reset takes hold, it can adopt a configuration from registers that hold no defined value
+yet.
 
 At power-up the flops hold unknown values until the internal core reset asserts (the 3rd or 4th rising clk
 edge after ``rst_n`` falls), and the stream ports are undefined until then. From a random start state the
