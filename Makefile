@@ -168,10 +168,11 @@ worst-paths: $(FINAL_GDS)
 		--out $(FLOW_WORK)/worst_paths.txt
 
 # Whole sign-off of all seven databases, then the project's own checks on each
-# The three layouts and their ECOs are built first, two at a time under make -j2. The six-lane sign-offs then run
-# one after another, with the five-lane ones and their checks beside them, so that no two six-lane sign-offs run
-# at once (each takes about 20 GB at four jobs). The six-lane checks run last, the derivative's before the
-# grade's: the grade's view check makes the derivative's LEF, and two makes of one configuration at once would
+# The three layouts and their ECOs are built first, two at a time under make -j2. Two chains of sign-offs then
+# run side by side, so that no more than two sign-offs run at once (each takes up to about 20 GB at four jobs):
+# the four of the derivative and its grade one after another, and beside them the five-lane ones, their checks and
+# the weight hold sign-off, which balances the two chains. The six-lane checks run last, the derivative's before
+# the grade's: the grade's view check makes the derivative's LEF, and two makes of one configuration at once would
 # race on its stage stamps. SIGNOFF_FLAGS takes --release or --record. Every sign-off and check runs even when
 # an earlier one fails (make -k), and make signoff then fails.
 CONFIGURATIONS = lanes5 lanes6 lanes6_1500
@@ -187,11 +188,11 @@ signoff: databases
 	exit $$status
 
 signoff-six-lanes:
-	$(MAKE) -k -j1 signoff-closed-lanes6 signoff-recovered-lanes6 signoff-hold signoff-closed-lanes6_1500 \
+	$(MAKE) -k -j1 signoff-closed-lanes6 signoff-recovered-lanes6 signoff-closed-lanes6_1500 \
 		signoff-recovered-lanes6_1500
 
 signoff-five-lanes:
-	$(MAKE) -k -j1 signoff-closed-lanes5 signoff-recovered-lanes5 signoff-checks-lanes5
+	$(MAKE) -k -j1 signoff-closed-lanes5 signoff-recovered-lanes5 signoff-checks-lanes5 signoff-hold
 
 databases: $(addprefix database-,$(CONFIGURATIONS)) database-hold
 database-lanes%:
