@@ -49,13 +49,13 @@ delay and its outputs 360 ps before theirs, against 368 and 403 ps at 709 ps. ``
 from its rated one to 3 ns, with ``pclk`` at 10 ns.
 
 ``rst_n`` and ``presetn`` reach only the first stage of their reset synchronizers, within one core period.
-``scan_en`` must be 0 in functional operation. It reaches scan flops and clock gates on both clocks, so it is timed
-against each (``both`` in the table). Each scan chain holds flops of one clock only, and its ports are timed
-against that clock. Bits 0 to 38 are the 39 chains on ``clk`` and bit 39 is the chain on ``pclk``
-(``SCAN_CHAINS`` is 40). The six-lane derivative has 43 chains of at most 500 flops, so its ``scan_in`` and
-``scan_out`` are 43 bits wide. Bits 0 to 41 are its 42 chains on ``clk`` and bit 42 is its chain on ``pclk``
-(``SCAN_CHAINS`` is 43). In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, because the chains are
-stitched during layout.
+``scan_en`` must be 0 in functional operation. It reaches scan flops and clock gates on both clocks, so the
+``shift`` mode times it against each (``both`` in the table), and the ``func`` mode holds it at 0. Each scan
+chain holds flops of one clock only, and its ports are timed against that clock. Bits 0 to 38 are the 39
+chains on ``clk`` and bit 39 is the chain on ``pclk`` (``SCAN_CHAINS`` is 40). The six-lane derivative has 43
+chains of at most 500 flops, so its ``scan_in`` and ``scan_out`` are 43 bits wide. Bits 0 to 41 are its 42
+chains on ``clk`` and bit 42 is its chain on ``pclk`` (``SCAN_CHAINS`` is 43). In the RTL ``scan_in`` is unused
+and ``scan_out`` is tied to 0, because the chains are stitched during layout.
 
 Input stream
 ============

@@ -53,6 +53,7 @@ it, which swaps cells to the higher-threshold twin of the same footprint and mov
 |---|---|---|---|---|---|---|---|---|---|
 | Setup slack, SS (0.63 V, 100 C), func | at least 0 at 709 ps (grade: 666 ps) | +15.5 ps | +5.2 ps | +19.0 ps | +8.6 ps | +13.3 ps | +9.8 ps | +8.6 ps | sign-off slack |
 | Hold slack, FF (0.77 V, 0 C), func and shift | at least 0 | +9.8 ps | +9.8 ps | +8.8 ps | +8.8 ps | +5.4 ps | +4.8 ps | +8.8 ps | sign-off slack |
+| Paths from `scan_en` in shift: setup at SS, hold at FF | at least 0 | +3,398.6 ps, +184.2 ps | +3,351.6 ps, +184.2 ps | +3,144.5 ps, +85.1 ps | +3,110.9 ps, +85.1 ps | +3,233.6 ps, +95.1 ps | +3,142.0 ps, +95.1 ps | +3,111.2 ps, +85.2 ps | sign-off slack (run 028, `scripts/scan_en_paths.py`) |
 | Port registers about their mean arrival, clk | at most 5% of the period (35.45 ps; grade 33.3 ps) | 17.7 ps | 17.7 ps | 12.2 ps | 12.2 ps | 8.1 ps | 8.1 ps | 12.2 ps | sign-off clocks |
 | Mean clk latency at SS | grade within 20 ps of the derivative, weight hold within 2 ps | 314 ps | 314 ps | 308 ps | 308 ps | 318.1 ps | 318.1 ps | 308.4 ps (308.36 before the ECO) | sign-off clocks |
 | Static IR drop, VDD and VSS (estimate) | at most 3% each | 2.53%, 1.36% | 2.53%, 1.36% | 1.87%, 1.35% | the same grid | 1.96%, 1.41% | the same grid | 1.87%, 1.35% | sign-off ir |
