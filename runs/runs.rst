@@ -300,6 +300,16 @@ use ideal clocks.
      - none
      - 0 (router and deck)
      - 15,220 (41 cells added, none moved)
+   * - 028 ``scan_en`` timed in sign-off; release 1.3, all seven databases
+     - 8e03bbb, f5d9fe1
+     - timing runs of sign-off with the record on all seven databases, then make signoff with the release
+       bars (SIGNOFF PASS for all seven, each with its lock and record checks; the project's checks pass)
+     - +15.5, +5.2, +19.0, +8.6, +13.3, +9.8, +8.6; ``scan_en`` at least +3,110.9
+     - 0
+     - +9.8, +9.8, +8.8, +8.8, +5.4, +4.8, +8.8 (FF); ``scan_en`` at least +85.1
+     - none
+     - 0
+     - as runs 026 and 027 (byte-identical databases)
 
 History
 -------
@@ -345,3 +355,11 @@ SIGNOFF PASS with the record, without the release bars), and the project's check
 on it. CI passed from a clean clone of 62b61c8 with an empty HOME in 34.3 minutes, with the patch's unit
 benches and sign-off's bench, coverage and mutant checks on the patched RTL, and the three routed databases
 were byte-identical to the signed-off ones. The release run of all seven databases had not been made.
+
+The shift mode held ``scan_en`` at 1 and the functional mode at 0, so sign-off timed no path from it. From
+commit 8e03bbb the shift mode leaves it free with its delay against both clocks, and the timing figures of all
+seven databases were recorded again (run 028). Release 1.3 is commit f5d9fe1: in a checkout of it whose build
+folder had been empty at the start of the session, the release run of all seven databases ended SIGNOFF PASS
+for each, with its lock check, and the project's checks passed on all seven (run 028, 278.4 minutes, a
+peak of 34.5 GB). The six databases of release 1.2 were byte-identical to those of run 026. CI was not run from a
+clean clone of these commits; the early sign-off of all three levels, which CI runs, passed on them.

@@ -14,42 +14,40 @@ The picture is the 1.5 GHz grade's routed design (run 021). `doc/layout.png` sho
 
 ## Status
 
-Release 1.2 is commit 50e728e. From a clean clone of it, with the lock beside it,
-`make -j2 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--release` rebuilt and signed off all six databases with
-the release bars, each with its lock check, and ran the project's checks on each (run 026, 238.6 minutes, a
-peak of 32.9 GB). All six ended **SIGNOFF PASS**, and the six databases were byte-identical to the ones
-signed off before. The sign-off figures below come from that run; the Vt shares and hold buffer counts come
-from the project's reports on the same databases (runs 018, 021 and 022). CI (`.ci/run`, which calls
-`make ci`) passed from a clean clone of b46d269, whose build inputs are those of release 1.2, with an empty
-HOME in 30.3 minutes, and its three routed databases were byte-identical to the signed-off ones.
-
-Release 1.3, the weight hold ECO, is built and signed off on its own but not yet released. At commit 62b61c8
-its sign-off (`make LANES=6 hold-signoff SIGNOFF_FLAGS=--record`, run 027, without the release bars) ended
-**SIGNOFF PASS**, and the project's checks and the view check passed on it. The weight hold column below
-comes from that run. The release run of all seven databases from a clean clone, which release 1.3 needs, has
-not been made yet. CI passed from a clean clone of 62b61c8 with an empty HOME in 34.3 minutes, with the
-weight hold patch's checks in it, and its three routed databases were byte-identical to the signed-off ones.
-The commits after 62b61c8 change documents only.
+Release 1.3 is commit f5d9fe1. Its release run (run 028) signed off all seven databases with the release bars,
+each with its lock check, and ran the project's checks on each: `make -j2 signoff SIGNOFF_THREADS=4
+SIGNOFF_FLAGS=--release` in a checkout of f5d9fe1 whose build folder had been empty at the start of the session
+(278.4 minutes, a peak of 34.5 GB). All seven ended **SIGNOFF PASS**: release 1.0, the six-lane
+derivative and its 1.5 GHz grade, each closed and recovered, and the weight hold ECO. The six databases of
+release 1.2 were rebuilt byte-identical to the ones signed off in run 026. Sign-off now times `scan_en` in the
+shift mode of every database, into the SE pin of every scan flop and the test enable of every clock gate
+(specification, Clocks and modes), and all those paths meet setup and hold with at least 85 ps to spare. The
+sign-off figures below come from run 028; the Vt shares and hold buffer counts come from the project's reports
+on the same databases (runs 018, 021, 022 and 027). CI last passed from a clean clone of
+62b61c8 with an empty HOME (34.3 minutes). Since then the shift mode's constraints, the ECOs' make rules and
+the order of the sign-offs changed, and CI was not run on them before this landing; the early sign-off of all
+three levels, which CI runs, passed on them (run 028). The commits after f5d9fe1 change documents only.
 
 Each level has a closed database (the flow's routed design) and a recovered one (the leakage ECO on a copy of
 it, which swaps cells to the higher-threshold twin of the same footprint and moves no cell or wire).
 
 - **Release 1.0, `kodiak_eca`**: five lanes, 14 SRAMs, 709 ps (1.41 GHz), 207.36 by 138.24 um, 38.4 cycles a
-  sample. Signed off at commit 4dc6a59 and again in run 026. `make` builds it into `build/`.
+  sample. Signed off at commit 4dc6a59 and again in runs 026 and 028. `make` builds it into `build/`.
 - **Release 1.1, `kodiak_eca_lanes6`**: the six-lane derivative, the plan's own size. The same RTL with
   `KODIAK_ECA_LANES6` defined, 16 SRAMs, 709 ps, 213.84 by 142.56 um, 32.39 cycles a sample (44 MS/s), 43
-  scan chains. Signed off at commit 0337d8c and again in run 026. `make LANES=6` builds it into `build/lanes6/`.
+  scan chains. Signed off at commit 0337d8c and again in runs 026 and 028. `make LANES=6` builds it into `build/lanes6/`.
 - **Release 1.2, `kodiak_eca_lanes6_1500`**: the derivative's 1.5 GHz grade at 666 ps (46.3 MS/s), a physical
   drop-in for it with the same RTL, outline, pins, grid, scan chains and modes. First signed off in run 026,
-  once the testbench's core-reset sweeps followed the clk period (run 025; design review, G6).
+  once the testbench's core-reset sweeps followed the clk period (run 025; design review, G6), and again in
+  run 028.
   `make LANES=6 GRADE=1500` builds it into `build/lanes6_1500/`.
 - **Release 1.3, `kodiak_eca_lanes6_hold`**: the derivative's recovered database with `HOLD` (`CONTROL` bit
   1), which keeps the adapted weights while a target crosses the direct path (interface, Weight hold). A
   functional ECO adds 41 cells and reroutes the 89 nets that it adds or reconnects, and nothing else moves. The
   RTL, model, vectors and benches change only through `eco/weight_hold.patch`, which make applies to a copy.
-  `make LANES=6 hold-eco` builds it into `build/lanes6_hold/` (run 027).
+  `make LANES=6 hold-eco` builds it into `build/lanes6_hold/` (run 027). Released in run 028.
 
-| Target | Limit | Release 1.0, closed | Release 1.0, recovered | Six-lane, closed | Six-lane, recovered | Grade, closed | Grade, recovered | Weight hold (run 027) | Source |
+| Target | Limit | Release 1.0, closed | Release 1.0, recovered | Six-lane, closed | Six-lane, recovered | Grade, closed | Grade, recovered | Weight hold | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Setup slack, SS (0.63 V, 100 C), func | at least 0 at 709 ps (grade: 666 ps) | +15.5 ps | +5.2 ps | +19.0 ps | +8.6 ps | +13.3 ps | +9.8 ps | +8.6 ps | sign-off slack |
 | Hold slack, FF (0.77 V, 0 C), func and shift | at least 0 | +9.8 ps | +9.8 ps | +8.8 ps | +8.8 ps | +5.4 ps | +4.8 ps | +8.8 ps | sign-off slack |
@@ -98,13 +96,13 @@ SRAM timing, power and drop rest on the kit's typical-only views and are estimat
 - All levels' cells are named `kodiak_eca`, so a chip can hold only one of them under that name.
 - The leakage ECOs and the weight hold ECO run in `make signoff`, not in CI. CI runs the weight hold patch's
   unit benches and sign-off's bench, coverage and mutant checks on the patched RTL.
-- Release 1.3 has no release run yet: `make signoff` now builds and signs off seven databases, which is
-  planned at about 300 minutes and has not been run.
 - The weight hold ECO moved the register from which the router's timer counts the port budgets, and
   `scan_out[39]` read +3.7 ps there against +25.2 ps before. Sign-off read the released +8.6 ps, but a chip
   that times the block from another register may see that port nearer its limit (run 027).
 - The gating of `NONFINITE` in a held batch is tested only in the solve unit's bench, since `NONFINITE`
   cannot be raised from the ports.
+- `flow/eco_hold.tcl` repeats about 50 lines of `flow/eco_leakage.tcl` (the corner libraries, loading and
+  extraction, the scene reports and the endpoint query) where one file sourced by both would do.
 - Not checked: the abstracts in a chip router, LVS of the supply netlists, flat timing at a chip top.
 
 `runs/runs.rst` holds the table of runs, a record of each, and the history of the releases and CI runs.
@@ -122,7 +120,7 @@ for about 60 GB before the first run.
 | `make`, `make LANES=6`, `make LANES=6 GRADE=1500` | Synthesis to GDS and the layout picture, into the configuration's build folder |
 | `make eco` (with `LANES` and `GRADE` as above) | The leakage recovery ECO on a copy of the routed database, with its leakage report |
 | `make views` (likewise) | The hand-off views of both databases, checked against the interface, the layout and sign-off |
-| `make -j2 signoff SIGNOFF_THREADS=4` | All three layouts and their ECOs, the weight hold ECO, the whole sign-off of all seven databases and the project's checks on each; `SIGNOFF_FLAGS=--release` adds the release bars (the six databases of release 1.2 took 239 minutes, a peak of 33 GB, run 026) |
+| `make -j2 signoff SIGNOFF_THREADS=4` | All three layouts and their ECOs, the weight hold ECO, the whole sign-off of all seven databases and the project's checks on each; `SIGNOFF_FLAGS=--release` adds the release bars (the seven databases of release 1.3 took 278 minutes with the layouts already built, a peak of 35 GB, run 028) |
 | `make bench` | Sign-off's lock, design, bench, coverage and mutant checks |
 | `make LANES=6 hold-source`, `hold-units`, `hold-bench` | The weight hold patch applied to a copy in `build/lanes6_hold/src`, its unit benches, and sign-off's bench, coverage and mutant checks on it |
 | `make LANES=6 hold-eco`, `hold-signoff`, `hold-checks`, `hold-views` | The weight hold ECO on the recovered database (about 4 minutes), its sign-off, the project's checks and its views |
