@@ -25,8 +25,10 @@ shift mode of every database, into the SE pin of every scan flop and the test en
 sign-off figures below come from run 028; the Vt shares and hold buffer counts come from the project's reports
 on the same databases (runs 018, 021, 022 and 027). CI last passed from a clean clone of
 62b61c8 with an empty HOME (34.3 minutes). Since then the shift mode's constraints, the ECOs' make rules and
-the order of the sign-offs changed, and CI was not run on them before this landing; the early sign-off of all
-three levels, which CI runs, passed on them (run 028). The commits after f5d9fe1 change documents only.
+the order of the sign-offs changed. A CI run from a clean clone of f0572e3 with an empty HOME was cut short by
+the end of the session: it had passed the unit benches, sign-off's bench groups on every level and on the weight
+hold patch, the three flows to GDS, the early sign-offs and release 1.0's layout check, and had not finished the
+rest, so CI has not passed in full on these commits. The commits after f5d9fe1 change documents only.
 
 Each level has a closed database (the flow's routed design) and a recovered one (the leakage ECO on a copy of
 it, which swaps cells to the higher-threshold twin of the same footprint and moves no cell or wire).
